@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements by reviewers who
+had no part in writing it, each working concrete cases through one class of
+fault: ordinary operation, limits and errors, and budgets. A second review
+later added the cases S1 to S4. Each row gives the failing case as it was
+shown, the fix in the plan (the specification, Cacoxenite-LDC plan), and the
+test or run that covers it. Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A window row pair fetched as 10 even then 10 odd beats: each odd beat
+       gives four quads but fill takes two a cycle, so R pauses after every
+       odd beat and the port runs at 67%.
+     - high
+     - Rows are fetched as alternating spans of up to four even and four odd
+       beats, with an 8-quad skid in the fill unit. A span pair is issued
+       only with store room and fill credit, so R never stalls.
+     - ``workload`` prints ``r_util_permille``. The bench's AXI checker fails
+       any cycle out of reset with ``axi_rready`` low, in every run.
+   * - R2
+     - Every pixel reads all four banks, so fill only gets in by the
+       high-water rule, and at unit scale a lane reaches 0.52.
+     - high
+     - Each lane keeps its last word and address per bank and asks only for
+       changed words. Fill uses the cycles that frees, and is part of the
+       cycle model.
+     - The model's predicted rate per crop, and ``lane_rate_permille`` of
+       ``workload`` against the limit of 600.
+   * - R3
+     - Lane conflicts, a held group and a long fill burst gave 13 to 31
+       cycles of latency, over the limit of 12.
+     - high
+     - Conflict-free path of 8 cycles, lanes as a group, fill never takes a
+       bank that a waiting group needs, high-water withholds the next group.
+       Bound 8 + 2 (LANES - 1), LANES at most 3.
+     - The latency assertion in ``ldc_cam``, active in every run, and
+       ``conflict`` with fill running.
+   * - R4
+     - Windows averaged 1.61 times their tile and overflowed a half in 11 to
+       32% of k = 4 tiles under a 2 degree roll.
+     - high
+     - Window from the taps' actual reach, two 8-row passes for an oversize
+       tile, border only for a pass that still does not fit.
+     - The model's window ratio per crop, ``roll_oversize`` (no border on the
+       rolled mesh, border and BORDER_PASS on the oversize pass).
+   * - R5
+     - Mesh rows 0, 1 and 2 followed by a register write: row 2 waits for a
+       slot that only the frame can free, so the port stalls for good.
+     - high
+     - The decoder never stalls on a mesh row. Free slots are status and an
+       interrupt cause, and a row for a full slot is discarded with
+       MESH_OVERFLOW. Both slots free when the frame's last tile starts.
+     - ``mesh_credit`` (third row before a register write, overflow, SLOT
+       interrupt, two frames).
+   * - R6
+     - A configuration reset alone cleared the packet FIFO's write pointer
+       while the core read, so the core popped a stale word. A core reset
+       alone let the front end accept words while the decoder was in reset.
+     - high
+     - Each domain clears only its own flops and learns of the other's reset
+       through a synchronizer, holds its side of each FIFO at zero meanwhile,
+       and Gray pointers pass one flop more than the reset view (plan, Clocks
+       and resets).
+     - ``reset_core``, ``reset_cfg``, ``reset_both``: minimum length, swept
+       over the ``cfg_clk`` period, an access in the first cycle after
+       release, from the simulator's random start state.
+   * - R7
+     - A core reset inside a long mesh packet made the decoder parse payload
+       as headers. A configuration reset during a read left the rest to
+       answer the next read.
+     - high
+     - The front end tracks packet length and drops the rest of an
+       interrupted packet. Reads return one word, and responses not yet
+       handed over are discarded.
+     - ``reset_core`` (mid-packet, then a correct packet), ``reset_cfg``
+       (mid-response, then a correct read).
+   * - R8
+     - In shift mode the reset re-register flops are scan flops, so a 0
+       shifted through them resets the partition mid-shift.
+     - medium
+     - A ``test_mode`` mux after the last re-register stage, at the top and
+       in each partition.
+     - The scan shift simulation through every chain (not yet written).
+   * - R9
+     - At 1330 um the openings beside the upper bank strip carry about 300
+       signals in about 340 tracks.
+     - medium
+     - Stepper, fill FIFO and fill writer in the lane channel, openings of
+       at least 130 um.
+     - The partition's global-route congestion in its first placement record.
+   * - R10
+     - SRAM enables need +0.3 to +0.85 ns of setup, not -0.6 ns.
+     - low
+     - Budget corrected, the grant to enable path has about 4.5 ns.
+     - The placed timing report of ``ldc_cam`` at the slow corner.
+   * - S1
+     - Unsigned Q12.4 nodes cannot hold positions left of or above the
+       frame, so cells straddling those edges bend while the model agrees.
+     - high
+     - Nodes are two's complement Q12.4, and the sign is kept through
+       interpolation until the clamp.
+     - ``edge`` (nodes shifted 8 pixels left and up, and 6 right and down).
+   * - S2
+     - A raw reset of one domain cleared the other domain's port flops
+       asynchronously, so the host saw a handshake that the front end did not
+       count, and a half-cleared word reached a running register.
+     - high
+     - As R6: each domain resets only its own flops and closes its port on
+       its own clock edge. Words accepted before it sees the reset are
+       counted and dropped with the interrupted packet.
+     - ``reset_core``, ``reset_cfg`` and ``reset_both`` with the assertion
+       swept over the clock period. Zero-delay simulation cannot show the
+       half-cleared word itself, so the structure is also held by the
+       sign-off crossing check.
+   * - S3
+     - The sizing rule could pick one lane, which meets 0.6 a lane but
+       delivers 0.75 pixels a cycle, 47 fps at 1920 x 1280.
+     - medium
+     - LANES is chosen only among values that sustain 0.95 pixels a cycle a
+       camera in the model.
+     - The model's table per LANES, and ``workload``'s pixels-a-cycle
+       figure.
+   * - S4
+     - Fill credit, not the return store, bounds the reads in flight, so a
+       long memory latency lowers the frame rate while a short bench latency
+       passes.
+     - medium
+     - The plan states the latency to hide (48 cycles), derives the fill
+       FIFO depth (16 entries, 1,536 flops a partition) from it, and the
+       workload runs at that latency.
+     - ``workload`` at 48 cycles and ``latency`` at 100, with the model's
+       prediction for both.

@@ -1,0 +1,500 @@
+Cacoxenite-LDC plan
+===================
+
+Cacoxenite-LDC corrects lens distortion on raw Bayer frames from four cameras,
+ahead of demosaic. Each camera has its own hardened partition, ``ldc_cam``. It
+interpolates a mesh of source coordinates to a source position for every output
+pixel, reads the 2x2-quad window around that position from four SRAM banks,
+and filters the window with a kernel chosen by the output pixel's Bayer phase,
+so colours never mix. The top, ``ldc_top``, fetches source tiles over one AXI4
+read port, pairs source rows into quads, distributes them to the partitions and
+decodes the configuration packets. We build it on IHP SG13G2 and close it at
+155 MHz at the slow corner (1.08 V, 125 C) with 5% OCV.
+
+This page is the specification. The ports, packets and registers are in the
+interface page (Cacoxenite-LDC interface), which is the reference for anything
+visible from outside.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - units
+     - SRAMs
+   * - top
+     - ``ldc_top``
+     - 1
+     - ``ldc_cfg_if``, ``ldc_cfg_dec``, ``ldc_fetch``, ``ldc_retbuf``,
+       ``ldc_fill``, ``ldc_out_slice`` (four), ``ldc_rst_sync``
+     - two 256x64 (``u_retbuf_lo``, ``u_retbuf_hi``)
+   * - partition
+     - ``ldc_cam``
+     - 4 (``u_cam0`` to ``u_cam3``)
+     - ``cam_ctrl``, ``cam_mesh``, ``cam_tile``, ``cam_arb``, ``cam_lane``
+       (LANES copies), ``cam_out``
+     - four 256x48 quad banks (``u_bank0`` to ``u_bank3``), one 256x32 mesh
+       buffer (``u_mesh_ram``)
+
+SRAMs sit behind the wrappers ``sram_256x48``, ``sram_256x32`` and
+``sram_256x64``, clock gates behind ``clock_gate`` (an ``sg13g2_slgcp_1``) and
+synchronizers behind ``sync_2ff``. Each wrapper ties the macro's BIST inputs
+inactive and ``A_DLY`` to 1.
+
+``LANES`` (1 to 4, default 2) is the only parameter. The top instantiates the
+partitions without an override and passes the camera number on the tied input
+``cam_id[1:0]``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - logic
+   * - ``core_clk``
+     - 6.45 ns
+     - partitions, fetch, return buffer, fill, decoder, output slices, the
+       core side of both crossing FIFOs
+   * - ``cfg_clk``
+     - 20 ns, asynchronous
+     - configuration front end: packet port, length tracker, response port,
+       the configuration side of both FIFOs
+   * - shift
+     - 40 ns on both ports
+     - scan shift
+
+Reset tree
+   ``ldc_rst_sync`` holds two reset synchronizers, one a domain, each of two
+   flops that clear asynchronously and release one cycle apart. The
+   synchronized core reset then passes one re-register stage at the top for
+   each partition and for the top's own logic, and one more stage inside each
+   partition (and inside the top's own core logic). Each stage clears
+   asynchronously from its input, so a reset reaches every flop at once and
+   every part of the core leaves reset on the same edge, four ``core_clk``
+   edges after ``core_rst_n`` rises. In test, a mux after the last stage
+   selects the reset port itself, so scan data shifting through the stages
+   never resets a chain.
+
+Crossings
+   The packet FIFO (``cfg_clk`` to ``core_clk``) and the response FIFO
+   (``core_clk`` to ``cfg_clk``) are Gray-pointer FIFOs of 4 entries. Their
+   storage flops have no reset. Each domain resets only its own flops, with its
+   own synchronized reset, and learns of the other domain's reset through a
+   plain two-flop synchronizer of the other raw reset (``core_in_reset`` seen
+   on ``cfg_clk``, ``cfg_in_reset`` seen on ``core_clk``).
+
+   - While the configuration side sees ``core_in_reset``, it holds
+     ``cfgi_ready`` low, holds its packet FIFO write pointer and response FIFO
+     read pointer at 0, and marks a packet that was in progress as interrupted.
+     Once the port opens again, the length tracker drops the rest of the
+     interrupted packet.
+   - While the core side sees ``cfg_in_reset``, it treats the packet FIFO as
+     empty, holds its read pointer and its response write pointer at 0, drops
+     the packet that the decoder had begun, and sets ``GSTATUS.CFG_RESET``.
+   - The Gray pointers pass three flops into the other domain, one more than
+     the reset view. A pointer that a reset clears asynchronously can arrive
+     as a mixed value, but never before the reset view that masks it.
+   - The cycles between the raw reset and the other side's view are the reason
+     for the minimum reset length: 16 ``core_clk`` and 8 ``cfg_clk`` cycles
+     give every view time to settle before the reset ends, which the bench
+     tests at exactly that length.
+
+Modes
+   In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
+   are 1 by case analysis and both clock ports run at 40 ns.
+
+Mesh and positions
+------------------
+
+A node holds two's-complement Q12.4 coordinates (interface, Mesh nodes). For
+an output pixel (x, y) in mesh cell (i, j), with ``fx = x - 16i`` and ``fy = y -
+16j`` from 0 to 15, the source position is the bilinear interpolation of the
+cell's four nodes. We compute it exactly in integers. For one coordinate with
+node values ``N00 = N(i, j)``, ``N10 = N(i+1, j)``, ``N01 = N(i, j+1)`` and
+``N11 = N(i+1, j+1)`` (units of 1/16 pixel)::
+
+    A(i) = (16 - fy) * N(i, j) + fy * N(i, j+1)          units of 1/256
+    S    = (16 - fx) * A(i) + fx * A(i+1)                 units of 1/4096
+
+``S`` is the position in Q12.12, signed, 26 bits wide. The stepper computes
+``A`` once per row and cell and steps ``fx``. Then each coordinate is clamped
+to the frame: x to ``[0, (W-1) * 4096]`` and y to ``[0, (H-1) * 4096]``. A
+clamp sets ``STATUS.CLAMPED``.
+
+Kernels
+-------
+
+Let ``SX`` and ``SY`` be the clamped position in units of 1/4096 pixel. The
+CFA phase gives the red site ``(rx, ry)``: RGGB (0, 0), GRBG (1, 0), GBRG
+(0, 1), BGGR (1, 1). Blue sits at ``(1 - rx, 1 - ry)``, and green where
+``x + y`` has the parity ``g = 1 - ((rx + ry) mod 2)``. Output pixel (x, y) is
+red when ``x mod 2 = rx`` and ``y mod 2 = ry``, blue when both differ, and
+green otherwise. Shifts below are arithmetic (floor).
+
+Red and blue, bilinear on the colour's own lattice, with ``(cx, cy)`` its
+site::
+
+    U  = SX - 4096 cx          V  = SY - 4096 cy
+    m  = U >> 13               n  = V >> 13
+    fu = (U >> 7) & 63         fv = (V >> 7) & 63
+    taps (2m + cx, 2n + cy)     weight (64 - fu) (64 - fv)
+         (2m + 2 + cx, 2n + cy)  weight fu (64 - fv)
+         (2m + cx, 2n + 2 + cy)  weight (64 - fu) fv
+         (2m + 2 + cx, 2n + 2 + cy)  weight fu fv
+
+Green, bilinear on the rotated lattice, a four-tap diamond::
+
+    S  = SX + SY - 4096 g      T  = SX - SY - 4096 g
+    s0 = S >> 13               t0 = T >> 13
+    fs = (S >> 7) & 63         ft = (T >> 7) & 63
+    X  = s0 + t0 + g           Y  = s0 - t0
+    taps left   (X, Y)           weight (64 - fs) (64 - ft)
+         bottom (X + 1, Y + 1)   weight fs (64 - ft)
+         top    (X + 1, Y - 1)   weight (64 - fs) ft
+         right  (X + 2, Y)       weight fs ft
+
+A tap coordinate outside the frame is reflected into it: ``c < 0`` becomes
+``-c``, and ``c > W - 1`` becomes ``2 (W - 1) - c`` (likewise for y with H).
+Reflection keeps a coordinate's parity, so a tap stays on its colour's
+lattice. Taps reach at most two pixels beyond an edge after the clamp, so one
+reflection always lands inside.
+
+The output is ``(w0 p0 + w1 p1 + w2 p2 + w3 p3 + 2048) >> 12``. The weights
+are 0 to 4096 and always sum to 4096, so the result lies in 0 to 4095 and needs
+no clip. Weight precision is 6 fraction bits an axis.
+
+At identity (``SX = 4096 x``, ``SY = 4096 y``) every kernel returns the source
+pixel at (x, y) exactly. For a red pixel ``U = 8192 k`` gives ``fu = 0`` and
+the first tap at x. For a green pixel ``S`` and ``T`` are multiples of 8192, so
+the left tap is (x, y) with full weight.
+
+Banks of a pixel
+   After reflection the taps of a pixel lie within two adjacent quads in each
+   axis, so each bank holds at most one quad that the pixel needs. Tap (tx, ty)
+   is pixel ``{ty[0], tx[0]}`` of quad ``(tx >> 1, ty >> 1)``, in bank
+   ``{ty[1], tx[1]}``. A lane asks only for the banks that its taps use: four
+   for red and blue, and three or four for green, whose top and left taps can
+   share a quad.
+
+Quads and banks
+---------------
+
+A quad is the 2x2 source pixels from (2qx, 2qy) to (2qx + 1, 2qy + 1), 48
+bits: ``[11:0]`` pixel (2qx, 2qy), ``[23:12]`` (2qx + 1, 2qy), ``[35:24]`` (2qx,
+2qy + 1), ``[47:36]`` (2qx + 1, 2qy + 1). Quad (qx, qy) lives in bank
+``{qy[0], qx[0]}``, so a 2x2-quad window reads each bank once.
+
+Each bank has two halves of 128 words, selected by address bit 7. The lanes
+read one pass's window from one half while the next pass's window fills the
+other. A window's origin ``(qx0, qy0)`` is even in both axes, so local quad
+coordinates ``lqx = qx - qx0`` and ``lqy = qy - qy0`` have the parity of the
+global ones. With the window ``4w`` quads wide (w beats), a quad's word address
+is::
+
+    address = half * 128 + (lqy >> 1) * 2w + (lqx >> 1)
+
+A window fits a half when ``w * ceil(h / 2) <= 64``, that is when it holds
+at most 512 quads.
+
+Tiles, passes and windows
+-------------------------
+
+The tile sequencer walks the frame's tiles in output order. For each tile it
+copies the tile's ``k' + 1`` nodes of mesh rows j and j + 1 (k' = the tile's
+width in units of 16) into registers, then plans the tile's window:
+
+1. The box of the nodes: ``xlo = floor(min x) - 1``, ``xhi = floor(max x) + 2``
+   and the same for y, in pixels, from the Q12.4 values (``>> 4``). The taps
+   of every position inside the nodes' hull lie in this box, because every
+   kernel's taps reach from ``floor(s) - 1`` to ``floor(s) + 2`` in each axis.
+2. Each bound is clamped into the frame, x to ``[0, W - 1]`` and y to
+   ``[0, H - 1]``.
+3. The x range is widened to 8-pixel beats: ``x0 = xlo & ~7``, ``w = (xhi >>
+   3) - (x0 >> 3) + 1``. The y range starts on a multiple of 4 pixels (an even
+   quad row): ``qy0 = (ylo >> 2) * 2``, ``h = (yhi >> 1) - qy0 + 1`` quad rows.
+   The window request is ``treq_x = x0 / 2``, ``treq_y = qy0``, ``treq_w = w``,
+   ``treq_h = h``.
+
+If the window fits a half, the tile runs as one pass of 16 rows. Otherwise it
+runs as two passes of 8 rows. The first pass's box is planned from node row j
+and the midpoint row ``M = (N(i, j) + N(i, j+1)) >>> 1``, the second from M and
+row j + 1, because every position of rows 0 to 8 of a cell lies in the hull of
+row j and M. A pass whose window still does not fit is not fetched. Its pixels
+are output as the BORDER value and ``STATUS.BORDER_PASS`` is set. The pass
+order and the output order are unchanged.
+
+Tile width
+   A mesh whose local scale is s source pixels an output pixel (largest over
+   a tile) needs ``w * ceil(h / 2) <= 64`` with ``w ~ (16 k s + 3) / 8 + 1`` and
+   ``h ~ (16 s + 3) / 2 + 1``. At s = 1 that is 10 beats by 10 to 11 quad rows
+   for k = 4 (50 to 60 of 64), so every k fits in one pass. Above s = 1.2, k = 4
+   needs two passes, and above s = 2.0 a pass of k = 4 does not fit either, so
+   such a mesh needs k = 2 or less. The bench's crops have s at most 1.1.
+
+Mesh buffer
+   The 256x32 holds two slots of 128 nodes, slot s at addresses ``128 s + i``.
+   A slot is marked full when the decoder forwards the first node of a row,
+   and valid when the last node (``i = W/16``) is written. Tile row t waits
+   until the slots of rows t and t + 1 are valid. When the last tile of tile
+   row t starts, its nodes are in registers and the slot of row t is freed
+   (unless t + 1 is the last mesh row, in which case both slots are freed when
+   the frame's last tile starts). The partition shows the free slots on
+   ``mesh_free[1:0]``.
+
+The partition pipeline
+----------------------
+
+The lanes advance as a group of LANES adjacent output pixels of one row. Lane
+l takes x = l, l + LANES and so on. At LANES = 2 a group is exactly one output
+pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - C0
+     - ``cam_mesh``
+     - stepper: the group's source positions and output coordinates
+   * - C1
+     - ``cam_lane``
+     - issue: clamp, taps, weights, window, bank word addresses
+   * - C2
+     - ``cam_arb``
+     - arbitration, SRAM address and enable
+   * - C3
+     - banks
+     - SRAM read, DOUT captured at the macro edge
+   * - C4
+     - ``cam_lane``
+     - tap select into the lane's tap registers
+   * - C5
+     - ``cam_lane``
+     - four multiplies
+   * - C6
+     - ``cam_lane``
+     - sum and round
+   * - C7
+     - ``cam_out``
+     - pixel pairing, partition output register
+   * - C8
+     - ``ldc_out_slice``
+     - top output slice, pixel port
+
+Issue
+   A group moves from C1 to C2 when C2 is empty or its group leaves this
+   cycle. The stepper issues a group into C1 when all of these hold: the pass's
+   window has been filled (``fill_last`` received), the output FIFO has room
+   for every group in flight plus this one, and the fill FIFO holds no more than
+   8 entries. The last rule is the high-water mark. Above it one cycle passes
+   without a new group, which frees all four banks for fill one cycle later.
+   The groups of a border pass are issued the same way, request no bank, and
+   carry the BORDER value through the lanes.
+
+Word reuse
+   Each lane keeps, for each bank, the address of the word it last took and
+   the word itself. In C2 it requests only the banks whose needed address
+   differs. The kept addresses are cleared when a pass starts, so the first
+   group of a pass requests every bank it needs.
+
+Arbitration
+   ``cam_arb`` is one cycle of logic between the C2 registers and the SRAM
+   pins. For each bank, among the lanes that request it, the lane first in the
+   bank's priority order wins, and every other requesting lane with the same
+   address is granted with it (a merge). The priority order starts at the
+   bank's pointer and goes up modulo LANES. After a cycle in which a bank
+   refused a lane, its pointer moves to the lane after the winner. A lane keeps
+   what it was granted and asks again only for the rest, so a group waits at
+   most LANES - 1 extra cycles in C2. A bank's word is captured at the macro
+   edge at the end of C3 and taken by every lane granted it in C4, the cycle
+   two after the grant.
+
+Fill writes
+   The partition receives its window as quad pairs in window order and keeps
+   them in a 16-entry fill FIFO. The two quads of an entry have the same word
+   address in the two banks of one row parity. The head entry is written in a
+   cycle in which neither of its banks is requested in C2, so fill never takes
+   a bank that a group in arbitration waits for. Each written entry returns one
+   ``fill_credit`` pulse.
+
+Output
+   ``cam_out`` pairs the pixels in output order and holds up to 8 pairs, so
+   the stages from C2 to C7 never stall. A held pair leaves when ``pix_ready``
+   is high. The hit-latency bound follows: C1 to the port is 8 cycles, plus at
+   most LANES - 1 in C2 for the group's own conflicts, plus at most LANES - 1
+   in C1 behind the group ahead, 10 cycles at LANES = 2. An assertion in
+   ``ldc_cam`` checks the bound for every pair while ``pix_ready`` is high.
+
+Partition interface
+   All ports are on ``core_clk`` and registered on both sides.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - signals
+        - direction
+        - meaning
+      * - ``treq_valid``, ``treq_ready``, ``treq_x[9:0]``, ``treq_y[9:0]``,
+          ``treq_w[5:0]``, ``treq_h[5:0]``
+        - out, in, out
+        - window request: origin in quads (x) and quad rows (y), width in
+          beats, height in quad rows. At most one request is outstanding, and
+          the next is made only after its window's ``fill_last``.
+      * - ``fill_valid``, ``fill_data[95:0]``, ``fill_last``
+        - in
+        - two quads of one quad row, left in ``[47:0]``; last transfer of the
+          window. There is no ready; credit guarantees room.
+      * - ``fill_credit``
+        - out
+        - one pulse for each fill FIFO entry written to the banks
+      * - ``creg_valid``, ``creg_mesh``, ``creg_addr[7:0]``, ``creg_data[31:0]``
+        - in
+        - a camera register write (``creg_mesh`` = 0, addresses 0x00 to 0x06)
+          or a mesh node (``creg_mesh`` = 1, ``creg_addr = {slot, node[6:0]}``)
+      * - ``mesh_free[1:0]``
+        - out
+        - the slots that are free
+      * - ``stat_busy``, ``stat_done``, ``stat_err[3:0]``
+        - out
+        - frame running; one-cycle pulse when the frame's last pair leaves;
+          one-cycle events: 0 border pass, 1 start while busy, 2 clamped
+          position, 3 bad configuration
+      * - ``pix_valid``, ``pix_ready``, ``pix_data[23:0]``, ``pix_sof``, ``pix_eot``
+        - out, in, out
+        - pixel pairs, as at the top
+
+Fetch, return buffer and fill
+-----------------------------
+
+``ldc_fetch`` keeps one window request a camera. It serves the cameras round
+robin, one span pair at a time. A span is up to four beats (32 pixels) of one
+source row; a window's quad row qy is fetched as spans of its even row 2qy and
+the same spans of its odd row 2qy + 1, from left to right, and the quad rows
+top to bottom. A span pair is issued only when the return store has room for
+its even beats and the camera has fill credit for its ``2n`` transfers. The
+credit counter starts at 16 per camera, falls at issue and rises with each
+``fill_credit`` pulse. A span whose bytes would cross a 4 KB boundary is issued
+as two bursts. Addresses come from the camera's SRC_BASE and SRC_STRIDE at the
+request.
+
+``ldc_retbuf`` writes every even beat into the 256 x 128-bit store (the two
+256x64 macros side by side), and reads the partner of every odd beat, so each
+R beat costs one SRAM access. An odd beat and its partner give four quads::
+
+    quad i = {odd[2i+1], odd[2i], even[2i+1], even[2i]}   i = 0 to 3, 12 bits each
+
+The store is used as a ring, so its depth bounds the beats in flight.
+
+``ldc_fill`` sends each partition its quads in pairs, one pair a cycle, in
+window order, with ``fill_last`` on the window's last pair. An odd beat gives
+two pairs in one cycle, so an 8-quad skid holds the surplus of an odd span,
+which drains during the next even span. R therefore never stalls.
+
+Read latency and credit
+   A camera's 16 credits cover two span pairs of four beats, so four cameras
+   keep 64 beats in flight. Each credit returns once its entry is in a bank,
+   about 20 cycles after the odd beat. At one beat a cycle the round trip of a
+   span pair may therefore take about 64 cycles, which hides an AR-to-first-R
+   latency of 48 cycles. The fill FIFO costs 16 x 96 = 1,536 flops a
+   partition. The workload run uses a 48-cycle slave.
+
+Throughput
+----------
+
+One camera at 1920 x 1280 and 60 fps needs 0.95 pixels a cycle, 0.48 a lane.
+The customer's target is 0.6 a lane sustained on the bench's 128 x 128
+fisheye crop, with all four cameras running and every ``pixN_ready`` high.
+The workload run prints ``FIGURE lane_rate_permille N`` with N = 1000 x
+output pixels / (LANES x cycles from the first to the last output transfer),
+for the slowest camera, and also the camera's pixels a cycle.
+
+Three things bound the rate. Bank conflicts between the lanes of a group come
+first, and reuse of the last word a bank halves the reads. Fill costs about
+0.4 quad writes (0.2 fill entries) an output pixel at unit scale, which must
+fit in the bank cycles that reuse frees. The AXI port moves 8 pixels a cycle.
+The reference model predicts each camera's rate, window ratio and port load on
+the bench's crops (Reference model).
+
+LANES is chosen from the first synthesis as the value of 1 to 3 whose cell
+count comes nearest 27,000 a partition, among those that sustain 0.95 pixels a
+cycle a camera in the model. One lane cannot do that above 0.95 a lane, so
+LANES = 1 is ruled out unless the model shows it.
+
+Timing budget at the slow corner
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - plan
+   * - SRAM DOUT
+     - clock to output 5.3 to 5.4 ns of 6.45
+     - DOUT goes straight into a register at the macro edge. The tree clocks
+       the SRAMs 0.3 to 0.5 ns ahead of the registers.
+   * - SRAM inputs
+     - address and data setup about -0.6 ns, enables +0.3 to +0.85 ns, hold up
+       to 0.85 ns
+     - the grant to address and enable path has about 4.5 ns. Hold is mended
+       with delay cells.
+   * - pixel ports
+     - 65% outside, about 2.25 ns inside
+     - outputs leave a flop of the output slice, ready enters one
+   * - AXI ports
+     - 2.6 ns outside, 3.85 inside
+     - register slices on AR and R at the north edge
+   * - configuration
+     - 10 ns of 20
+     - registered at the west edge
+
+DFT
+---
+
+Every flop is a scan flop. The partition has eight chains, the top eight more,
+seven on ``core_clk`` and one on ``cfg_clk``. No chain mixes clocks or ends on
+a synchronizer's first stage. Clock gates take ``test_mode`` on their test
+enable.
+
+Floorplan
+---------
+
+Partition, about 1330 x 950 um (1.4:1) at 62% utilization. The four banks
+(596.48 x 118.78 um each) form two strips of two in the south. Banks 2 and 3
+lie along the south edge, flipped (MX) so that their pins face north, and
+banks 0 and 1 lie above them (R0) with their pins facing south. The lanes, the
+arbiter, the bank output registers, the stepper, the fill FIFO and the fill
+writer fill the channel between the strips, so that all four banks' words
+reach both lanes without crossing a macro. North of the upper strip lie the
+interface logic, the mesh buffer (MX, pins north), the window planner, the
+tile control and the output stage. All signal pins are on the north edge.
+Two strips of 1192.96 um leave 137 um of openings beside the upper strip,
+above the 130 um that the signals between the regions need.
+
+Top, about 2.72 x 2.26 mm at 64% utilization of its own cells and SRAMs over
+the core outside the partitions. A band across the north edge holds the top's
+logic, with the AXI pins in the middle of the north edge and the two return
+buffer SRAMs on either side of them, pins facing south. The configuration front
+end lies at the band's west end, the output slices at its east end. Below the
+band the partitions stand two by two, all R0: ``u_cam0`` north-west,
+``u_cam1`` north-east, ``u_cam2`` south-west, ``u_cam3`` south-east. Every
+channel is at most 25 um wide.
+
+Power
+-----
+
+Partitions route Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps
+across the rows and over the SRAMs' Metal4 power pins, and TopMetal1 straps,
+which are the partition's supply pins. The top routes to TopMetal1 and carries
+power on TopMetal2 straps joined to the partitions' TopMetal1. TopMetal2 lines
+wider than 5 um keep 5 um apart where they run side by side for over 50 um
+(TM2.bR). The static drop limit of 3% a rail is shared as 2.0% inside a
+partition and 1.0% at the top, since the two add.
