@@ -25,8 +25,8 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
      - Rows are fetched as alternating spans of up to four even and four odd
        beats, with an 8-quad skid in the fill unit. A span pair is issued
        only with store room and fill credit, so R never stalls.
-     - ``workload`` prints ``r_util_permille``. The bench's AXI checker fails
-       any cycle out of reset with ``axi_rready`` low, in every run.
+     - ``workload`` prints ``r_util_permille`` and the number of cycles with
+       ``axi_rready`` low while R data waited.
    * - R2
      - Every pixel reads all four banks, so fill only gets in by the
        high-water rule, and at unit scale a lane reaches 0.52.
@@ -135,8 +135,10 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
        long memory latency lowers the frame rate while a short bench latency
        passes.
      - medium
-     - The plan states the latency to hide (48 cycles), derives the fill
-       FIFO depth (16 entries, 1,536 flops a partition) from it, and the
-       workload runs at that latency.
+     - The case held. The first cycle model gave 406 permille at LANES = 2
+       with a 48-cycle slave. Credit is now taken when the fill unit sends a
+       pair, not when a read is issued, so its loop is about 6 cycles and the
+       return store alone bounds the reads in flight. The fill FIFO stays at
+       16 entries (1,536 flops a partition).
      - ``workload`` at 48 cycles and ``latency`` at 100, with the model's
        prediction for both.

@@ -395,12 +395,14 @@ source frame unchanged while the camera is busy.
 AXI behaviour
    The engine issues reads of 1 to 4 beats, INCR, 16 bytes a beat, with
    ``axi_arid`` 0, and never crosses a 4 KB boundary in one burst. It accepts
-   R beats in order. ``axi_rready`` is high whenever the core is out of reset,
-   because a read is issued only with room for all of its data. A beat whose ``axi_rresp``
+   R beats in order. A read is issued only when the return store has room for
+   its data, and ``axi_rready`` falls only for a few cycles at a time, while a
+   partition's fill stream has no credit and the fill skid is full. A beat whose ``axi_rresp``
    is not OKAY counts in AXI_ERRORS, sets ``GSTATUS.AXI_ERROR``, and its data
    is used. The slave may take any number of cycles between AR and R. The
-   engine hides an AR-to-first-R latency of 48 cycles at the full port rate,
-   and works at any latency more slowly.
+   return store bounds the reads in flight to 256 beat pairs, which covers an
+   AR-to-first-R latency of several hundred cycles at the full port rate. The
+   engine works at any latency.
 
 Resets
 ------

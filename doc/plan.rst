@@ -201,7 +201,8 @@ is::
     address = half * 128 + (lqy >> 1) * 2w + (lqx >> 1)
 
 A window fits a half when ``w * ceil(h / 2) <= 64``, that is when it holds
-at most 512 quads.
+at most 512 quads, and when w and h are at most 63, the largest values that
+``treq_w`` and ``treq_h`` carry.
 
 Tiles, passes and windows
 -------------------------
@@ -231,12 +232,32 @@ are output as the BORDER value and ``STATUS.BORDER_PASS`` is set. The pass
 order and the output order are unchanged.
 
 Tile width
-   A mesh whose local scale is s source pixels an output pixel (largest over
-   a tile) needs ``w * ceil(h / 2) <= 64`` with ``w ~ (16 k s + 3) / 8 + 1`` and
-   ``h ~ (16 s + 3) / 2 + 1``. At s = 1 that is 10 beats by 10 to 11 quad rows
-   for k = 4 (50 to 60 of 64), so every k fits in one pass. Above s = 1.2, k = 4
-   needs two passes, and above s = 2.0 a pass of k = 4 does not fit either, so
-   such a mesh needs k = 2 or less. The bench's crops have s at most 1.1.
+   The local scale s of a mesh (source pixels an output pixel) sets the
+   window's size. On a mesh of uniform scale the plan's rules give:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - k
+        - one pass up to s
+        - two passes up to s
+      * - 1
+        - 2.05
+        - above 2.5
+      * - 2
+        - 1.55
+        - 2.1
+      * - 3
+        - 1.25
+        - 1.6
+      * - 4
+        - 1.05
+        - 1.3
+
+   The figures come from ``model/tiling.py`` on uniformly scaled 1024 x 1024
+   meshes, in steps of 0.05. A mesh needs the widest k whose two-pass limit
+   stays above its largest local scale. The bench's crops have s at most 1.0,
+   and fit one pass at every k.
 
 Mesh buffer
    The 256x32 holds two slots of 128 nodes, slot s at addresses ``128 s + i``.
@@ -292,12 +313,19 @@ pair.
 Issue
    A group moves from C1 to C2 when C2 is empty or its group leaves this
    cycle. The stepper issues a group into C1 when all of these hold: the pass's
-   window has been filled (``fill_last`` received), the output FIFO has room
+   window is in the banks (the entry of its ``fill_last`` pair has been
+   written), the output FIFO has room
    for every group in flight plus this one, and the fill FIFO holds no more than
    8 entries. The last rule is the high-water mark. Above it one cycle passes
    without a new group, which frees all four banks for fill one cycle later.
    The groups of a border pass are issued the same way, request no bank, and
-   carry the BORDER value through the lanes.
+   carry the BORDER value through the lanes. Their positions are not computed,
+   so they never set CLAMPED.
+
+Halves
+   The first pass of a frame fills half 0, and the halves alternate from pass
+   to pass. A border pass takes no half. The window of the next pass is
+   requested once the pass that last read its half has left C2.
 
 Word reuse
    Each lane keeps, for each bank, the address of the word it last took and
@@ -351,7 +379,7 @@ Partition interface
       * - ``fill_valid``, ``fill_data[95:0]``, ``fill_last``
         - in
         - two quads of one quad row, left in ``[47:0]``; last transfer of the
-          window. There is no ready; credit guarantees room.
+          window. There is no ready. The top sends a pair only with credit.
       * - ``fill_credit``
         - out
         - one pulse for each fill FIFO entry written to the banks
@@ -376,35 +404,43 @@ Fetch, return buffer and fill
 
 ``ldc_fetch`` keeps one window request a camera. It serves the cameras round
 robin, one span pair at a time. A span is up to four beats (32 pixels) of one
-source row; a window's quad row qy is fetched as spans of its even row 2qy and
-the same spans of its odd row 2qy + 1, from left to right, and the quad rows
-top to bottom. A span pair is issued only when the return store has room for
-its even beats and the camera has fill credit for its ``2n`` transfers. The
-credit counter starts at 16 per camera, falls at issue and rises with each
-``fill_credit`` pulse. A span whose bytes would cross a 4 KB boundary is issued
-as two bursts. Addresses come from the camera's SRC_BASE and SRC_STRIDE at the
+source row. A window's quad row qy is fetched as spans of its even row 2qy and
+the same spans of its odd row 2qy + 1, left to right, and the quad rows top to
+bottom. A span pair is issued only when the return store has room for its
+even beats. A span whose bytes would cross a 4 KB boundary is issued as two
+bursts. Addresses come from the camera's SRC_BASE and SRC_STRIDE at the
 request.
 
 ``ldc_retbuf`` writes every even beat into the 256 x 128-bit store (the two
-256x64 macros side by side), and reads the partner of every odd beat, so each
+256x64 macros side by side) and reads the partner of every odd beat, so each
 R beat costs one SRAM access. An odd beat and its partner give four quads::
 
     quad i = {odd[2i+1], odd[2i], even[2i+1], even[2i]}   i = 0 to 3, 12 bits each
 
-The store is used as a ring, so its depth bounds the beats in flight.
+The store is a ring, so its depth bounds the reads in flight: 256 even beats
+and their partners.
 
-``ldc_fill`` sends each partition its quads in pairs, one pair a cycle, in
-window order, with ``fill_last`` on the window's last pair. An odd beat gives
-two pairs in one cycle, so an 8-quad skid holds the surplus of an odd span,
-which drains during the next even span. R therefore never stalls.
+``ldc_fill`` sends each partition its quads in pairs, at most one pair a
+cycle, in window order, with ``fill_last`` on the window's last pair. It keeps
+a credit counter for each partition, which starts at 16 (the depth of the
+partition's fill FIFO), falls with each pair sent and rises with each
+``fill_credit`` pulse. An odd beat gives two pairs in one cycle, so an 8-quad
+skid holds the surplus, which drains during the next even span. The skid also
+holds pairs for a partition that has no credit left, and ``axi_rready`` falls
+only while the skid is full.
 
 Read latency and credit
-   A camera's 16 credits cover two span pairs of four beats, so four cameras
-   keep 64 beats in flight. Each credit returns once its entry is in a bank,
-   about 20 cycles after the odd beat. At one beat a cycle the round trip of a
-   span pair may therefore take about 64 cycles, which hides an AR-to-first-R
-   latency of 48 cycles. The fill FIFO costs 16 x 96 = 1,536 flops a
-   partition. The workload run uses a 48-cycle slave.
+   The credit loop runs from the fill output flop through the partition's
+   input register, its FIFO and a bank write back to the top's input flop,
+   about 6 cycles, which 16 credits cover at one pair a cycle. The AXI read
+   latency is outside this loop. A partition's FIFO drains at one entry a
+   cycle once it holds more than 8 entries, because the stepper then issues no
+   group and all four banks are free one or two cycles later. So credit runs
+   out only for a few cycles in a burst, and the reads in flight are bounded
+   by the store alone. 256 even beats and their partners hide an
+   AR-to-first-R latency of several hundred cycles at the full port rate. The
+   workload runs with a 48-cycle slave and the latency run with 100. The fill
+   FIFO costs 16 x 96 = 1,536 flops a partition.
 
 Throughput
 ----------
