@@ -1,0 +1,12 @@
+# Tool commands of the flow; the Makefile includes this file
+
+SYNTH_TOOL_FILES := tools/tools.mk tools/synth.tcl
+LAYOUT_TOOL_FILES := tools/tools.mk tools/pnr_hooks.tcl
+
+# Synthesis: the script reads its settings from the environment
+SYNTH_EFFORT ?= medium
+SYNTHESIZE = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
+
+# Layout: one stage script a run
+LAYOUT = laypnr -exit -threads $(THREADS)
+PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
