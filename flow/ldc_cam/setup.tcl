@@ -1,0 +1,83 @@
+# Settings of the camera partition
+
+set block(top) ldc_cam
+set block(macros) {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set block(bank_master) RM_IHPSG13_1P_256x48_c2_bm_bist
+set block(mesh_master) RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Outline
+# The width is set by the two bank strips and the opening beside the upper
+# one. The height follows from the measured cell area at the target
+# utilization, scan flops included, and the floorplan stage prints the height
+# that the netlist asks for. The first estimate was 1330 x 950 um.
+set block(die) {1330.08 1062.18}
+set block(core_margin) 2.4
+set block(target_util) 62.0
+set block(util_tolerance) 4.0
+set block(bank_halo) 10.0
+set block(min_opening) 130.0
+set block(channel_height) 283.5
+set block(mesh_gap) 30.24
+set block(opening_density) 20
+
+# Pins on the north edge, west to east. Groups anchored at the opening are
+# centred on it, since fill data and tile requests go straight down to the
+# lanes; the pixel stream leaves at the east end.
+set block(pin_layer) Metal4
+set block(pin_size) {0.2 0.72}
+set block(pin_pitch_tracks) 4
+set block(pin_edge_gap) 20.0
+set block(pin_group_gap) 9.6
+set block(opening_pin_offset) 52
+set block(pin_groups) {
+  {west {cam_id* creg_valid creg_mesh creg_addr* creg_data* mesh_free*}}
+  {west {stat_busy stat_done stat_err*}}
+  {west {test_mode scan_en scan_in*}}
+  {opening {core_rst_n core_clk}}
+  {opening {fill_valid fill_last fill_data* fill_credit}}
+  {opening {treq_valid treq_ready treq_x* treq_y* treq_w* treq_h*}}
+  {opening {scan_out*}}
+  {east {pix_ready pix_valid pix_sof pix_eot pix_data*}}
+}
+
+# Routing
+set block(supply_pin_layer) TopMetal1
+set block(signal_layers) {Metal1 Metal5}
+set block(clock_layers) {Metal2 Metal5}
+set block(grt_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Power grid
+# The partition's share of the static drop is 2.0% a rail, at the slow corner's supply
+set block(supply_voltage) 1.08
+set block(ir_drop_pct) 2.0
+set block(rail_width) 0.44
+set block(metal5_width) 2.2
+set block(metal5_pitch) 37.8
+# Half a row off the rails, so the rail-to-TopMetal1 via stacks pass beside the straps
+set block(metal5_offset) 17.01
+set block(top_width) 3.28
+set block(top_pitch) 65.6
+set block(top_offset) 16.4
+set block(sram_metal5_pitch) 15.12
+set block(sram_metal5_offset) 3.0
+
+# Placement
+set block(place_density) 0.68
+
+# Scan
+set block(scan_enable) scan_en
+set block(scan_in) scan_in
+set block(scan_out) scan_out
+set block(scan_chains) 8
+set block(scan_exclude) {}
+set block(sync_patterns) {*sync* *meta*}
+
+# Clock tree
+# No repeater distance is given. With 100 um the tree of a development netlist
+# came out 17 levels and 2.4 ns deep, and 6 levels and 1.0 ns without one.
+set block(cts_cluster_size) 8
+set block(cts_cluster_diameter) 60
+set block(cts_max_skew) 0.15
+
+# Margins in ns, on top of the kit's where larger
+set block(hold_margin) 0.10

@@ -1,0 +1,23 @@
+# Stage: clock tree, then setup and hold repair on the built tree
+
+source [file dirname [info script]]/common.tcl
+flow::open_stage 6_place
+
+source $flow::block_dir/clock.tcl
+
+# Port budgets in the SDC count from the tree once it is built
+flow::read_constraints propagated
+estimate_parasitics -placement
+detailed_placement
+
+source $flow::block_dir/eco.tcl
+estimate_parasitics -placement
+repair_design {*}[flow::hook repair_design_args]
+repair_timing -setup -setup_margin [flow::setup_margin cts]
+repair_timing -hold -hold_margin [flow::hold_margin]
+detailed_placement
+check_placement
+
+report_clock_skew > $flow::reports/7_cts.skew.rpt
+flow::report_stage 7_cts
+flow::save_stage 7_cts

@@ -1,0 +1,17 @@
+# Stage: fill, and the views that leave the flow
+
+source [file dirname [info script]]/common.tcl
+flow::open_stage 9_route propagated
+
+# Fill cells only: decap cells placed here break the kit's Metal1 rule M1.b
+filler_placement $tech(fill_cells)
+global_connect
+check_placement
+
+flow::extract 10_fill
+flow::report_stage 10_fill
+flow::ir_drop 10_fill
+flow::save_stage 10_fill
+file mkdir $flow::build/final
+write_verilog $flow::build/final/$block(top).v
+file copy -force $flow::build/10_fill.def $flow::build/final/$block(top).def
