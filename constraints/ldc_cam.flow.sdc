@@ -1,0 +1,10 @@
+# ldc_cam, flow constraints: the functional mode with scan_en and test_mode left free
+set ::ldc_test_inputs_free 1
+source [file join [file dirname [info script]] ldc_cam.func.sdc]
+unset ::ldc_test_inputs_free
+
+# Test inputs
+# Sign-off holds both at a constant, so they only need a buffer tree that settles
+# within a core_clk period.
+set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]

@@ -1,0 +1,48 @@
+# ldc_cam, functional mode
+
+# Clocks
+set core_period 6.45
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test inputs
+# The flow SDC sets ldc_test_inputs_free so that repair also meets the shift paths.
+if {![info exists ::ldc_test_inputs_free]} {
+    # Functional operation: no scan shift, clock gates and reset mux in normal use
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# Partition ports
+# Every port meets a flop right behind it here and another at the top. The top's side
+# is budgeted for 2.5 mm of buffered TopMetal1, the longest run being a south
+# partition's pixels to the output slices at the band's east end (about 2.3 mm). At the
+# slow corner with derates that measured 0.40 ns clock to output and 0.47 ns for the
+# wire and its two buffers. With 0.3 ns of skew between the levels and half as much
+# again for detours it comes to 1.76 ns, so the outside gets 2.0 ns and the inside the
+# remaining 4.25 ns after uncertainty. The scan ends have no flop at the port, but they
+# carry no data in this mode and take the same budget.
+set port_budget 2.0
+set port_inputs [get_ports {core_rst_n cam_id* fill_* treq_* creg_* pix_* scan_in*} -filter "direction == input"]
+set port_outputs [get_ports {fill_* treq_* mesh_free* stat_* pix_* scan_out*} -filter "direction == output"]
+set_input_delay {*}$core_outside -max $port_budget $port_inputs
+set_input_delay {*}$core_outside -min 0.0 $port_inputs
+set_output_delay {*}$core_outside -max $port_budget $port_outputs
+set_output_delay {*}$core_outside -min 0.0 $port_outputs
+
+# Design rules
+set_max_fanout 8 [current_design]

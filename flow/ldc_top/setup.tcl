@@ -1,0 +1,111 @@
+# Settings of the top level
+
+set block(top) ldc_top
+set block(macros) {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block(retbuf_master) RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Camera partition, hardened once and placed four times
+set block(partition_master) ldc_cam
+set block(partition_pattern) u_cam*
+set block(partition_lef) $::env(BLOCK_BUILD)/../ldc_cam/views/ldc_cam.lef
+foreach corner {slow typ fast} {
+  set block(partition_lib,$corner) $::env(BLOCK_BUILD)/../ldc_cam/views/ldc_cam.$corner.lib
+}
+
+# Outline
+# The partitions stand two by two under a band that holds the top's own
+# logic. Channels are 42 sites wide and 48 Metal5 tracks high, so every
+# partition origin stays on the site grid and the band starts on a row.
+# The band height is the first estimate; floorplan.tcl prints the height that
+# the netlist asks for at the target utilization. The core margin holds the
+# supply ring.
+set block(channel) 20.16
+set block(band_height) 294.84
+set block(core_margin) {14.4 15.12}
+set block(target_util) 64.0
+
+# Return buffer SRAMs along the north edge, either side of the AXI pins
+set block(retbuf_west) *retbuf_lo*
+set block(retbuf_east) *retbuf_hi*
+set block(retbuf_clearance) 20.16
+set block(retbuf_halo) 10.0
+
+# Pins
+# North edge: AXI, read data low half by the west SRAM and high half by the
+# east one. West edge, north to south: clocks, resets, test, configuration,
+# then the scan ports. East edge: one group a camera, camera 0 northmost.
+set block(north_pitch_tracks) 4
+set block(side_pitch_tracks) 3
+set block(pin_group_gap) 9.6
+set block(north_pin_layer) Metal4
+set block(side_pin_layer) Metal3
+set block(north_pins) {
+  axi_rdata[0:63]
+  axi_rid* axi_rresp* axi_rlast axi_rvalid axi_rready
+  axi_arvalid axi_arready axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_arlock axi_arcache* axi_arprot* axi_arqos*
+  axi_rdata[64:127]
+}
+set block(west_pin_groups) {
+  {core_clk cfg_clk core_rst_n cfg_rst_n test_mode scan_en}
+  {cfgi_valid cfgi_ready cfgi_data*}
+  {cfgo_valid cfgo_ready cfgo_irq cfgo_data*}
+  {scan_in* scan_out*}
+}
+set block(east_pin_groups) {
+  {pix0_valid pix0_ready pix0_sof pix0_eot pix0_data*}
+  {pix1_valid pix1_ready pix1_sof pix1_eot pix1_data*}
+  {pix2_valid pix2_ready pix2_sof pix2_eot pix2_data*}
+  {pix3_valid pix3_ready pix3_sof pix3_eot pix3_data*}
+}
+
+# Routing
+# The south partitions' signals cross the north partitions on TopMetal1.
+set block(top_signal_layer) TopMetal1
+set block(supply_layer) TopMetal2
+set block(signal_layers) {Metal1 TopMetal1}
+set block(clock_layers) {Metal2 TopMetal1}
+set block(grt_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Power grid
+# TopMetal2 straps wider than 5 um must keep 5 um apart over a parallel run
+# of more than 50 um (TM2.bR): each pair is 10 um + 5 um + 10 um, and the
+# pairs repeat every 75 um, which also gives the layer 26.7% density. The
+# ring stays at 4 um, under the rule's width.
+set block(ring_width) 4.0
+set block(ring_spacing) 2.0
+set block(ring_offset) 1.0
+set block(rail_width) 0.44
+set block(band_metal4_width) 1.6
+set block(band_metal4_pitch) 50.4
+set block(band_metal4_offset) 10.0
+set block(tm2_width) 10.0
+set block(tm2_spacing) 5.0
+set block(tm2_pitch) 75.0
+set block(tm2_offset) 20.0
+set block(sram_metal5_width) 2.2
+set block(sram_metal5_pitch) 15.12
+set block(sram_metal5_offset) 3.0
+set block(sram_tm1_width) 3.28
+set block(sram_tm1_pitch) 65.6
+set block(sram_tm1_offset) 16.4
+
+# Placement
+set block(place_density) 0.70
+
+# Scan
+# Largest clock class first, so chains 0 to 6 are on core_clk and chain 7 on
+# cfg_clk, as the constraints expect.
+set block(scan_enable) scan_en
+set block(scan_in) scan_in
+set block(scan_out) scan_out
+set block(scan_chains) 8
+set block(scan_exclude) {}
+set block(sync_patterns) {*sync* *meta*}
+
+# Clock tree
+set block(cts_cluster_size) 8
+set block(cts_cluster_diameter) 60
+set block(cts_max_skew) 0.15
+
+# Margins in ns, on top of the kit's where larger
+set block(hold_margin) 0.10
