@@ -200,7 +200,10 @@ Registers
 
 Addresses ``0x00`` to ``0x3f`` are camera registers of the camera named in the
 header. Addresses ``0x40`` to ``0x7f`` are global registers, and the header's
-camera field is ignored for them. Unlisted addresses hold no register. The
+camera field is ignored for them. Addresses ``0x80`` to ``0xff`` form a third
+space that holds no register. Unlisted addresses hold no register. A write
+packet may start anywhere, and is bad only when its last address falls in
+another space than its first. The
 reset values below are taken at ``core_rst_n``.
 
 .. list-table:: Camera registers
@@ -313,7 +316,10 @@ reset values below are taken at ``core_rst_n``.
      - sticky, CTRL.START was written with WIDTH16 or HEIGHT16 of 0, and the
        frame did not start
 
-Writing 1 to a sticky bit clears it, and writing 0 leaves it. A set and a
+Writing 1 to a sticky bit clears it, and writing 0 leaves it. BUSY, DONE and
+the error bits follow the partition's events within 8 cycles of
+``core_clk``, so a read right after ``CTRL.START`` can still show the state
+before it. A set and a
 clear in one cycle leave the bit set. The camera's interrupt is pending when
 ``DONE`` and ``IRQ_EN.DONE``, or ``SLOT_EVENT`` and ``IRQ_EN.SLOT``, or any of
 bits 8 to 12 and ``IRQ_EN.ERROR`` are set.
@@ -430,7 +436,9 @@ Reset of ``core_rst_n`` alone
 
 Reset of ``cfg_rst_n`` alone
    The configuration port drops ``cfgi_ready`` and ``cfgo_valid``, and any
-   packet that the host was sending is abandoned. The core sees the reset
+   packet that the host was sending is abandoned. A mesh row cut this way
+   leaves its slot neither free nor valid, and the host must send that row
+   again, which the decoder then accepts into the same slot. The core sees the reset
    through a synchronizer, finishes nothing of a packet that it had begun,
    discards responses not yet handed to the configuration domain, and sets
    ``GSTATUS.CFG_RESET``. Registers written by words decoded before the
