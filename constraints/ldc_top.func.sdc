@@ -61,6 +61,12 @@ set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 # period and have no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# Each raw reset is also data for the other domain's view of it. The timer
+# counts a flop whose only path is a max delay from an unclocked port as
+# unconstrained, so each port is launched by its own clock; the crossing
+# bounds below then apply as well.
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside 0.0 [get_ports cfg_rst_n]
 
 # Scan ports
 # The shift mode times the chains. Here the scan ports only carry the end flops' values,

@@ -24,3 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "FLOW eco buffered $added gated clock nets"
+
+# Clock arrival at the partitions against the band
+source $flow::block_dir/figures.tcl
+top::report_latency 7_cts

@@ -1,11 +1,4 @@
 # Floorplan of the top level
-#
-# The four camera partitions stand two by two in the south, all R0, with
-# their pins on their north edges. The top's own logic lives in a band along
-# the north edge: AXI pins and the return buffer in the middle, the
-# configuration front end at the west end and the output slices at the east
-# end. The south partitions are reached on TopMetal1 over the north ones, and
-# their wires drop to the pins in the middle channel. Channels hold no rows.
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set db_block [ord::get_db_block]
@@ -48,12 +41,29 @@ set retbuf_master [[lindex $retbuf_west 0] getMaster]
 set retbuf_width [microns [$retbuf_master getWidth]]
 set retbuf_height [microns [$retbuf_master getHeight]]
 
-# Die and core
+# Band height
+# The band holds the top's own cells and the return buffer at the target
+# utilization. Flops count at the size of their scan twins, which the scan
+# stage swaps in next, and the band's core is rounded up to whole rows.
+set own_area 0.0
+foreach inst [$db_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $block(partition_master)} {
+    continue
+  }
+  if {[info exists tech(scan_twin,[$master getName])]} {
+    set master [[ord::get_db] findMaster [lindex $tech(scan_twin,[$master getName]) 0]]
+  }
+  set own_area [expr {$own_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
 set channel $block(channel)
 lassign $block(core_margin) margin_x margin_y
 set die_width [expr {2 * $partition_width + 3 * $channel}]
-set band_bottom [expr {2 * $partition_height + 3 * $channel}]
-set die_height [expr {$band_bottom + $block(band_height)}]
+set band_width [expr {$die_width - 2 * $margin_x}]
+set band_bottom [expr {$margin_y + ceil((2 * $partition_height + 3 * $channel - $margin_y) / $row_height - 1e-6) * $row_height}]
+set band_rows [expr {int(ceil($own_area / ($block(target_util) / 100.0) / $band_width / $row_height - 1e-6))}]
+set die_height [expr {$band_bottom + $band_rows * $row_height + $margin_y}]
 initialize_floorplan -site $tech(site) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -69,7 +79,7 @@ foreach inst $partitions {
   incr index
 }
 
-# Rows only in the band: the channels carry wires alone
+# Rows only in the band, but for a few in the middle channel made below
 foreach row [$db_block getRows] {
   if {[microns [[$row getBBox] yMin]] < $band_bottom - 1e-6} {
     odb::dbRow_destroy $row
@@ -120,6 +130,27 @@ foreach inst [concat $retbuf_west $retbuf_east] {
 }
 cut_rows -halo_width_x $block(retbuf_halo) -halo_width_y $block(retbuf_halo)
 
+# Middle channel rows
+# They hold the antenna diodes of the south partitions' inputs beside the
+# pins, and the buffers of the long nets that reach those pins. The rows stay
+# blocked up to the global route (grt.tcl).
+set core_bottom [microns [$core yMin]]
+set channel_low [expr {$channel + $partition_height}]
+set channel_high [expr {2 * $channel + $partition_height}]
+set site [[lindex [$db_block getRows] 0] getSite]
+set first [expr {int(ceil(($channel_low - $core_bottom) / $row_height - 1e-6))}]
+set last [expr {int(floor(($channel_high - $core_bottom) / $row_height + 1e-6)) - 1}]
+if {$last < $first} {
+  error "floorplan: no row fits in the middle channel"
+}
+set site_count [expr {int(round(($core_right - $core_left) / $site_width))}]
+for {set index $first} {$index <= $last} {incr index} {
+  odb::dbRow_create $db_block CHANNEL_ROW_$index $site \
+    [expr {round($core_left * $dbu)}] [expr {round(($core_bottom + $index * $row_height) * $dbu)}] \
+    [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $site_count [expr {round($site_width * $dbu)}]
+}
+create_blockage -region [list $core_left $channel_low $core_right $channel_high]
+
 # North pins
 set x $axi_start
 foreach name $north_names {
@@ -150,20 +181,11 @@ if {min($west_low, $east_low) < $band_bottom} {
   error "floorplan: side pins reach below the band ([format %.2f [expr {min($west_low, $east_low)}]] < $band_bottom)"
 }
 
-# Band utilization and the height the netlist asks for
-set cell_area 0.0
-foreach inst [$db_block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller] || [$master getName] eq $block(partition_master)} {
-    continue
-  }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-set band_width [expr {$core_right - $core_left}]
+# Utilization of the band, own cells and SRAMs over the band's core
+set core_bottom [microns [[$db_block getCoreArea] yMin]]
 set band_area [expr {$band_width * ($core_top - $band_bottom)}]
-set wanted [expr {$cell_area / ($block(target_util) / 100.0) / $band_width + $die_height - $core_top}]
-puts [format "FLOW floorplan die %.2f x %.2f partitions %.2f x %.2f channel %.2f band %.2f util %.1f%% (target %.1f%%, band height for target %.2f)" \
-  $die_width $die_height $partition_width $partition_height $channel $block(band_height) \
-  [expr {100.0 * $cell_area / $band_area}] $block(target_util) $wanted]
+puts [format "FLOW floorplan die %.2f x %.2f partitions %.2f x %.2f channel %.2f band_core %.2f (%d rows) own_area_um2 %.0f band_util %.1f%% (target %.1f%%)" \
+  $die_width $die_height $partition_width $partition_height $channel [expr {$band_rows * $row_height}] $band_rows \
+  $own_area [expr {100.0 * $own_area / $band_area}] $block(target_util)]
 puts [format "FLOW floorplan return buffer at %.2f and %.2f, y %.2f; AXI pins %.2f to %.2f; side pins down to %.2f (west) and %.2f (east)" \
   $west_x $east_x $retbuf_y $axi_start $axi_end $west_low $east_low]

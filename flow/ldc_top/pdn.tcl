@@ -15,23 +15,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the band, Metal4 straps carry the rails up to TopMetal2; over a partition
 # its own obstructions stop them, and TopMetal1 stays free for the wires to
 # the south partitions.
-define_pdn_grid -name core -voltage_domains CORE -pins $block(supply_layer)
-add_pdn_ring -grid core -layers [list TopMetal1 $block(supply_layer)] -widths $block(ring_width) \
+define_pdn_grid -name core -voltage_domains CORE -pins $block(supply_pin_layer)
+add_pdn_ring -grid core -layers [list TopMetal1 $block(supply_pin_layer)] -widths $block(ring_width) \
   -spacings $block(ring_spacing) -core_offsets $block(ring_offset)
 add_pdn_stripe -grid core -layer Metal1 -width $block(rail_width) -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $block(band_metal4_width) -pitch $block(band_metal4_pitch) \
   -offset $block(band_metal4_offset)
-add_pdn_stripe -grid core -layer $block(supply_layer) -width $block(tm2_width) -spacing $block(tm2_spacing) \
+add_pdn_stripe -grid core -layer $block(supply_pin_layer) -width $block(tm2_width) -spacing $block(tm2_spacing) \
   -pitch $block(tm2_pitch) -offset $block(tm2_offset) -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers [list Metal4 $block(supply_layer)]
-add_pdn_connect -grid core -layers [list TopMetal1 $block(supply_layer)]
+add_pdn_connect -grid core -layers [list Metal4 $block(supply_pin_layer)]
+add_pdn_connect -grid core -layers [list TopMetal1 $block(supply_pin_layer)]
 
 # Partitions
 # Their TopMetal1 straps are their supply pins; nothing is drawn over them
 # but the vias up to the TopMetal2 straps.
 define_pdn_grid -name partition -macro -cells $block(partition_master) -voltage_domains CORE
-add_pdn_connect -grid partition -layers [list TopMetal1 $block(supply_layer)]
+add_pdn_connect -grid partition -layers [list TopMetal1 $block(supply_pin_layer)]
 
 # Return buffer SRAMs
 # Their supply pins run upright on Metal4, so Metal5 straps cross them, and
@@ -43,6 +43,9 @@ add_pdn_stripe -grid sram -layer TopMetal1 -width $block(sram_tm1_width) -pitch 
   -offset $block(sram_tm1_offset)
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
-add_pdn_connect -grid sram -layers [list TopMetal1 $block(supply_layer)]
+add_pdn_connect -grid sram -layers [list TopMetal1 $block(supply_pin_layer)]
 
 pdngen
+
+# TM2.bR on the grid
+source $flow::block_dir/check_tm2.tcl

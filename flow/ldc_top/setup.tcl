@@ -1,28 +1,24 @@
 # Settings of the top level
 
 set block(top) ldc_top
-set block(macros) {RM_IHPSG13_1P_256x64_c2_bm_bist}
+# The partition's views sit in the top's macro folder (tech.tcl)
+set block(macros) {RM_IHPSG13_1P_256x64_c2_bm_bist ldc_cam}
 set block(retbuf_master) RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Camera partition, hardened once and placed four times
 set block(partition_master) ldc_cam
 set block(partition_pattern) u_cam*
-set block(partition_lef) $::env(BLOCK_BUILD)/../ldc_cam/views/ldc_cam.lef
-foreach corner {slow typ fast} {
-  set block(partition_lib,$corner) $::env(BLOCK_BUILD)/../ldc_cam/views/ldc_cam.$corner.lib
-}
 
 # Outline
 # The partitions stand two by two under a band that holds the top's own
 # logic. Channels are 42 sites wide and 48 Metal5 tracks high, so every
-# partition origin stays on the site grid and the band starts on a row.
-# The band height is the first estimate; floorplan.tcl prints the height that
-# the netlist asks for at the target utilization. The core margin holds the
-# supply ring.
+# partition origin stays on the site grid. The band's height follows from the
+# netlist at the target utilization (floorplan.tcl). The core margin holds
+# the supply ring.
 set block(channel) 20.16
-set block(band_height) 294.84
 set block(core_margin) {14.4 15.12}
 set block(target_util) 64.0
+set block(util_tolerance) 4.0
 
 # Return buffer SRAMs along the north edge, either side of the AXI pins
 set block(retbuf_west) *retbuf_lo*
@@ -52,25 +48,27 @@ set block(west_pin_groups) {
   {scan_in* scan_out*}
 }
 set block(east_pin_groups) {
-  {pix0_valid pix0_ready pix0_sof pix0_eot pix0_data*}
-  {pix1_valid pix1_ready pix1_sof pix1_eot pix1_data*}
-  {pix2_valid pix2_ready pix2_sof pix2_eot pix2_data*}
-  {pix3_valid pix3_ready pix3_sof pix3_eot pix3_data*}
+  {pix0_valid pix0_ready pix0_sof pix0_eot pix0_data[0:23]}
+  {pix1_valid pix1_ready pix1_sof pix1_eot pix1_data[0:23]}
+  {pix2_valid pix2_ready pix2_sof pix2_eot pix2_data[0:23]}
+  {pix3_valid pix3_ready pix3_sof pix3_eot pix3_data[0:23]}
 }
 
 # Routing
 # The south partitions' signals cross the north partitions on TopMetal1.
-set block(top_signal_layer) TopMetal1
-set block(supply_layer) TopMetal2
+set block(supply_pin_layer) TopMetal2
 set block(signal_layers) {Metal1 TopMetal1}
 set block(clock_layers) {Metal2 TopMetal1}
 set block(grt_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Power grid
-# TopMetal2 straps wider than 5 um must keep 5 um apart over a parallel run
-# of more than 50 um (TM2.bR): each pair is 10 um + 5 um + 10 um, and the
-# pairs repeat every 75 um, which also gives the layer 26.7% density. The
-# ring stays at 4 um, under the rule's width.
+# The top's share of the static drop is 1.0% a rail, at the slow corner's
+# supply. TopMetal2 straps wider than 5 um must keep 5 um apart over a
+# parallel run of more than 50 um (TM2.bR): each pair is 10 um + 5 um + 10 um,
+# and the pairs repeat every 75 um, which also gives the layer 26.7% density.
+# The ring stays at 4 um, under the rule's width.
+set block(supply_voltage) 1.08
+set block(ir_drop_pct) 1.0
 set block(ring_width) 4.0
 set block(ring_spacing) 2.0
 set block(ring_offset) 1.0

@@ -1,0 +1,107 @@
+# Figures of the top level for the stage summaries
+
+namespace eval top {}
+
+# Own cells and SRAMs over the band's core, the utilization of the plan. Cells
+# in the middle channel's rows count, but the channel's area does not.
+proc top::band_figures {} {
+  global block
+  set db_block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set band_bottom {}
+  foreach row [$db_block getRows] {
+    if {[string match CHANNEL_ROW_* [$row getName]]} {
+      continue
+    }
+    set y [[$row getBBox] yMin]
+    if {$band_bottom eq {} || $y < $band_bottom} {
+      set band_bottom $y
+    }
+  }
+  set core [$db_block getCoreArea]
+  set band_area [expr {double([$core dx]) * ([$core yMax] - $band_bottom) / $dbu / $dbu}]
+  set count 0
+  set area 0.0
+  foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getName] eq $block(partition_master)} {
+      continue
+    }
+    incr count
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  list $count $area $band_area [expr {($band_bottom > 0 ? [$core yMax] - $band_bottom : 0) / double($dbu)}]
+}
+
+proc top::report_band {stage} {
+  lassign [top::band_figures] count area band_area band_height
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "FLOW %s band own_cells %d own_area_um2 %.0f band_core_um2 %.0f band_util %.1f die %.2f x %.2f band_core_height %.2f" \
+    $stage $count $area $band_area [expr {100.0 * $area / $band_area}] \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $band_height]
+}
+
+# Clock tree delay inside a partition, from its Liberty view at the slew at
+# its clock pin (min_clock_tree_path or max_clock_tree_path, rising)
+proc top::tree_delay {lib_file pin_name kind slew} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin_name\")" $text]
+  set arc [string first "timing_type : $kind" $text $start]
+  if {$start < 0 || $arc < 0} {
+    error "no $kind at pin $pin_name in $lib_file"
+  }
+  regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
+  regexp "lu_table_template\\($template\\)\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index
+  set index [split [string map {" " ""} $index] ,]
+  set values [split [string map {" " ""} $values] ,]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# Clock arrival at the band's registers against the partitions' registers
+# (pin arrival plus the tree inside), late at the slow corner and early at
+# the fast one, as both corners are loaded
+proc top::report_latency {stage} {
+  global tech block
+  set clock_pin core_clk
+  set lines {}
+  foreach {corner kind property slew_property} {
+    slow max_clock_tree_path arrival_max_rise slew_max
+    fast min_clock_tree_path arrival_min_rise slew_min_rise
+  } {
+    set band {}
+    set srams {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[[$inst getMaster] getName] ni $tech(scan_flops) && [[$inst getMaster] getName] ni $tech(flops)} {
+        continue
+      }
+      if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+        continue
+      }
+      lappend band [get_property $pin $property]
+    }
+    foreach pin [get_pins -hierarchical */A_CLK] {
+      lappend srams [get_property $pin $property]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$band] / [llength $band]}]
+    set line [format "FLOW %s latency %s band %d registers %.3f %.3f %.3f (min mean max); return buffer %s" \
+      $stage $corner [llength $band] [tcl::mathfunc::min {*}$band] $mean [tcl::mathfunc::max {*}$band] \
+      [join [lmap value $srams {format %.3f $value}] " "]]
+    foreach inst [lsort [lmap cell [get_cells -filter "ref_name == $block(partition_master)"] {get_full_name $cell}]] {
+      set pin [get_pins $inst/$clock_pin]
+      set arrival [get_property $pin $property]
+      set inside [top::tree_delay [flow::macro_view $block(partition_master) lib $corner] $clock_pin $kind \
+        [get_property $pin $slew_property]]
+      append line [format "; %s %.3f + %.3f = %.3f" $inst $arrival $inside [expr {$arrival + $inside}]]
+    }
+    puts $line
+  }
+}
