@@ -1,9 +1,5 @@
 # Implementation flow of the lens-distortion correction engine
 #
-#   make ldc_cam-place          synthesis through placement of the camera partition
-#   make ldc_cam                through fill
-#   make check-floorplan        floorplan checks on the placed camera partition
-#
 # Each stage writes build/BLOCK/N_stage.odb and .def and a stamp. A stage runs
 # again only when the content of its inputs, its settings or the stage before
 # it changed: file dates are not trusted, since build/ outlives the checkout.
@@ -16,17 +12,28 @@ SHELL := bash
 THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
 BUILD := build
 
 include tools/tools.mk
 
 STAMP := $(PYTHON) flow/lib/stamp.py
 TECH := $(BUILD)/tech/sg13g2.tcl
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+
+# A stamp whose output is gone is out of date, so that the stamp script runs
+# and makes the output again: $(call missing,FILES)
+missing = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
+.PHONY: FORCE
+FORCE:
 
 # Technology set-up, made from the installed kit
 KIT_FILES := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_*_1p*V_*.lib \
                         $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/*.lef \
-                        $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules)
+                        $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+                        $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map)
 
 # Wire R and C fitted to an extraction, once one is adopted: make ldc_cam-rcfit
 # writes build/ldc_cam/rc_fit.tcl, to be copied to flow/lib/rc_fit.tcl.
@@ -40,23 +47,20 @@ $(BUILD)/tech/stamp: flow/lib/techgen.py flow/lib/stamp.py $(KIT_FILES) $(RC_FIT
 .PHONY: tech
 tech: $(BUILD)/tech/stamp
 
-# Camera partition
-ldc_cam_TOP := ldc_cam
-ldc_cam_SDC ?= constraints/ldc_cam.flow.sdc
-ldc_cam_RTL ?= rtl/ldc_cam.v $(sort $(wildcard rtl/cam_*.v)) rtl/clock_gate.v rtl/sram_256x48.v rtl/sram_256x32.v
-ldc_cam_MACROS := $(shell sed -n 's/^set block(macros) {\(.*\)}/\1/p' flow/ldc_cam/setup.tcl)
-
 # Synthesis and layout of one block: $(call block_flow,BLOCK)
+# The block's SDC files are all those named BLOCK.*.sdc beside BLOCK_SDC,
+# since the flow constraints source the functional ones.
 define block_flow
+$(1)_SDC_FILES := $$(sort $$($(1)_SDC) $$(wildcard $$(dir $$($(1)_SDC))$(1).*.sdc))
 $(1)_ENV := TECH_SETUP=$$(abspath $(TECH)) BLOCK=$(1) BLOCK_DIR=$$(abspath flow/$(1)) \
   BLOCK_BUILD=$$(abspath $(BUILD)/$(1)) BLOCK_SDC=$$(abspath $$($(1)_SDC)) \
   BLOCK_NETLIST=$$(abspath $(BUILD)/$(1)/synth/$(1).v) FLOW_THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
-$(1)_COMMON := flow/lib/common.tcl flow/lib/stamp.py flow/$(1)/setup.tcl $$($(1)_SDC) $(LAYOUT_TOOL_FILES)
+$(1)_COMMON := flow/lib/common.tcl flow/lib/stamp.py flow/$(1)/setup.tcl $$($(1)_SDC_FILES) $(LAYOUT_TOOL_FILES)
 
-$(BUILD)/$(1)/stamps/synth: $(BUILD)/tech/stamp $$($(1)_RTL) $$($(1)_SDC) flow/lib/stamp.py $(SYNTH_TOOL_FILES)
+$(BUILD)/$(1)/stamps/synth: $(BUILD)/tech/stamp $$($(1)_RTL) $$($(1)_SDC_FILES) flow/lib/stamp.py $(SYNTH_TOOL_FILES)
 	@mkdir -p $$(@D) $(BUILD)/$(1)/synth
 	@test -n "$$($(1)_RTL)" || { echo "$(1): no RTL files"; exit 1; }
-	@$(STAMP) $$@ --inputs $$^ --settings "$$($(1)_RTL)" "$$($(1)_MACROS)" \
+	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --settings "$$($(1)_RTL)" "$$($(1)_MACROS)" \
 	  --outputs $(BUILD)/$(1)/synth/$(1).v --log $(BUILD)/$(1)/logs/synth.log -- \
 	  env $$($(1)_ENV) SYNTH_TOP=$$($(1)_TOP) SYNTH_FILES="$$(abspath $$($(1)_RTL))" \
 	  SYNTH_MACROS="$$($(1)_MACROS)" SYNTH_SDC=$$(abspath $$($(1)_SDC)) \
@@ -71,8 +75,9 @@ endef
 
 # One layout stage: $(call layout_stage,BLOCK,STAGE,DATABASE,PREVIOUS,SCRIPT,BLOCK FILES)
 define layout_stage
-$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/stamps/$(4) $(5) $$(addprefix flow/$(1)/,$(6)) $$($(1)_COMMON)
-	@$(STAMP) $$@ --inputs $$^ --settings THREADS=$(THREADS) \
+$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/stamps/$(4) $(5) $$(addprefix flow/$(1)/,$(6)) $$($(1)_COMMON) \
+    $$(call missing,$(BUILD)/$(1)/$(3).odb)
+	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --settings THREADS=$(THREADS) \
 	  --outputs $(BUILD)/$(1)/$(3).odb --log $(BUILD)/$(1)/logs/$(2).log -- \
 	  env $$($(1)_ENV) $(LAYOUT) $(5)
 	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/$(2).log || true
@@ -80,6 +85,104 @@ $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/stamps/$(4) $(5) $$(addprefix flow/$(1)
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD)/$(1)/stamps/$(2)
 endef
+
+# Views of a routed block for the level above: $(call block_views,BLOCK)
+# Each Liberty model is written in a session with its corner alone, since
+# with several corners loaded every model takes the slow clock-to-output.
+define block_views
+$(BUILD)/$(1)/stamps/views-lef: $(BUILD)/$(1)/stamps/fill flow/lib/abstract.tcl $$($(1)_COMMON) \
+    $$(call missing,$(BUILD)/$(1)/views/$(1).lef)
+	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --outputs $(BUILD)/$(1)/views/$(1).lef --log $(BUILD)/$(1)/logs/views-lef.log -- \
+	  env $$($(1)_ENV) $(LAYOUT) flow/lib/abstract.tcl
+	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/views-lef.log || true
+
+$(BUILD)/$(1)/stamps/views-slow $(BUILD)/$(1)/stamps/views-typ $(BUILD)/$(1)/stamps/views-fast: \
+    $(BUILD)/$(1)/stamps/views-%: $(BUILD)/$(1)/stamps/fill flow/lib/timing_model.tcl $$($(1)_COMMON) \
+    $$(call missing,$(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1).$(corner).lib))
+	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --settings FLOW_CORNER=$$* \
+	  --outputs $(BUILD)/$(1)/views/$(1).$$*.lib --log $(BUILD)/$(1)/logs/views-$$*.log -- \
+	  env $$($(1)_ENV) FLOW_CORNER=$$* $(LAYOUT) flow/lib/timing_model.tcl
+	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/views-$$*.log || true
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views-lef ;
+$(BUILD)/$(1)/views/$(1).%.lib: $(BUILD)/$(1)/stamps/views-% ;
+
+.PHONY: $(1)-views
+$(1)-views: $(addprefix $(BUILD)/$(1)/stamps/views-,lef slow typ fast)
+endef
+
+# GDS of a routed block with the layouts of its cells and macros:
+# $(call block_gds,BLOCK,KIT MACROS,LEFS OF HARDENED BLOCKS,GDS OF HARDENED BLOCKS)
+define block_gds
+$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/stamps/fill flow/lib/gds_merge.py flow/lib/stamp.py $(3) $(4) \
+    $$(call missing,$(BUILD)/$(1)/final/$(1).gds)
+	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --settings "$(2)" \
+	  --outputs $(BUILD)/$(1)/final/$(1).gds --log $(BUILD)/$(1)/logs/gds.log -- \
+	  $(KLAYOUT_PYTHON) flow/lib/gds_merge.py --tech $(TECH) --def $(BUILD)/$(1)/final/$(1).def \
+	  --top $$($(1)_TOP) --macros $(2) $(if $(3),--block-lef $(3)) $(if $(4),--block-gds $(4)) \
+	  --output $(BUILD)/$(1)/final/$(1).gds
+	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/gds.log || true
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/stamps/gds ;
+
+.PHONY: $(1)-gds
+$(1)-gds: $(BUILD)/$(1)/stamps/gds
+endef
+
+# Checks of a routed block: $(call block_checks,BLOCK)
+# BLOCK_PLACED_DEF, _CHECK_DEF, _CHECK_SPEF, _CHECK_DRC and _CHECK_NETLIST
+# name other files, to try a check on them.
+# Items of the flow check stay open while signoff/pending lists them under
+# BLOCK_flow_CLASS or BLOCK_flow_CLASS_MODE (classes: macros supply unrouted
+# drc unmatched unconstrained setup hold).
+define block_checks
+$(1)_PLACED_DEF ?= $(BUILD)/$(1)/6_place.def
+$(1)_CHECK_DEF ?= $(BUILD)/$(1)/final/$(1).def
+$(1)_CHECK_NETLIST ?= $(BUILD)/$(1)/final/$(1).v
+$(1)_CHECK_SPEF ?= $(BUILD)/$(1)/10_fill.spef
+$(1)_CHECK_DRC ?= $(BUILD)/$(1)/reports/9_route.drc.rpt
+$(1)_MODES ?= func shift
+
+.PHONY: $(1)-early $(1)-flow-check $(1)-eqcheck
+$(1)-early: $(BUILD)/$(1)/stamps/place
+	$(SIGNOFF) run -j $(THREADS) signoff/$(1).toml --early $$($(1)_PLACED_DEF)
+
+$(1)-flow-check: $(BUILD)/$(1)/stamps/fill
+	@status=0; \
+	for part in layout $$($(1)_MODES); do \
+	  env $$($(1)_ENV) CHECK_BLOCK_DIR=$$(abspath flow/$(1)) CHECK_PART=$$$$part CHECK_KEY=$(1)_flow \
+	    CHECK_DEF=$$(abspath $$($(1)_CHECK_DEF)) CHECK_SPEF=$$(abspath $$($(1)_CHECK_SPEF)) \
+	    CHECK_DRC=$$(abspath $$($(1)_CHECK_DRC)) CHECK_SDC=$$(abspath $$(dir $$($(1)_SDC))$(1).$$$$part.sdc) \
+	    CHECK_PENDING=$$(abspath signoff/pending) \
+	    $(OPENROAD_RUN) scripts/flow_check.tcl > $(BUILD)/$(1)/logs/flow_check.$$$$part.log 2>&1; \
+	  result=$$$$?; \
+	  grep -E '^(PASS|FAIL|OPEN) |passed,' $(BUILD)/$(1)/logs/flow_check.$$$$part.log \
+	    || echo "FAIL  $$$$part: no result, see $(BUILD)/$(1)/logs/flow_check.$$$$part.log"; \
+	  [ $$$$result -eq 0 ] || status=1; \
+	done; \
+	exit $$$$status
+
+$(1)-eqcheck: $(BUILD)/$(1)/stamps/fill
+	$(EQUIVALENCE) --tech $(TECH) --top $$($(1)_TOP) --rtl $$($(1)_RTL) --macros $$($(1)_MACROS) \
+	  --netlist $$($(1)_CHECK_NETLIST) --stages $(BUILD)/$(1)/synth/stages \
+	  --workdir $(BUILD)/$(1)/equivalence --clocks $$($(1)_CLOCKS) \
+	  --remove-ports $$($(1)_SCAN_OUTPUTS) --constants $$($(1)_TEST_CONSTANTS)
+
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/stamps/fill flow/lib/picture.tcl
+	env $$($(1)_ENV) PICTURE_DEF=$$(abspath $(BUILD)/$(1)/final/$(1).def) PICTURE_OUT=$$(abspath $$@) \
+	  PICTURE_BYTES=300000 QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/lib/picture.tcl \
+	  > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/picture.log
+endef
+
+# Camera partition
+ldc_cam_TOP := ldc_cam
+ldc_cam_SDC ?= constraints/ldc_cam.flow.sdc
+ldc_cam_RTL ?= rtl/ldc_cam.v $(sort $(wildcard rtl/cam_*.v)) rtl/clock_gate.v rtl/sram_256x48.v rtl/sram_256x32.v
+ldc_cam_MACROS := $(shell sed -n 's/^set block(macros) {\(.*\)}/\1/p' flow/ldc_cam/setup.tcl)
+ldc_cam_CLOCKS := core_clk
+ldc_cam_SCAN_OUTPUTS := scan_out
+ldc_cam_TEST_CONSTANTS := scan_en=0 test_mode=0
 
 $(eval $(call block_flow,ldc_cam))
 $(eval $(call layout_stage,ldc_cam,floorplan,1_floorplan,synth,flow/lib/floorplan.tcl,floorplan.tcl))
@@ -92,15 +195,16 @@ $(eval $(call layout_stage,ldc_cam,cts,7_cts,place,flow/lib/cts.tcl,clock.tcl ec
 $(eval $(call layout_stage,ldc_cam,grt,8_grt,cts,flow/lib/grt.tcl,))
 $(eval $(call layout_stage,ldc_cam,route,9_route,grt,flow/lib/route.tcl,))
 $(eval $(call layout_stage,ldc_cam,fill,10_fill,route,flow/lib/fill.tcl,))
+$(eval $(call block_views,ldc_cam))
+$(eval $(call block_gds,ldc_cam,$(ldc_cam_MACROS),,))
+$(eval $(call block_checks,ldc_cam))
+ldc_cam: ldc_cam-views ldc_cam-gds
 
-# Checks, run in OpenROAD on the DEF
-OPENROAD ?= openroad
-CHECK_DEF ?= $(BUILD)/ldc_cam/6_place.def
-
-.PHONY: check-floorplan
-check-floorplan: $(BUILD)/tech/stamp
-	env TECH_SETUP=$(abspath $(TECH)) CHECK_BLOCK_DIR=$(abspath flow/ldc_cam) CHECK_DEF=$(abspath $(CHECK_DEF)) \
-	  CHECK_LIMITS=$(abspath signoff/ldc_cam.limits.toml) \
+# Floorplan checks on the placed partition
+.PHONY: ldc_cam-check-floorplan
+ldc_cam-check-floorplan: $(BUILD)/ldc_cam/stamps/place
+	env TECH_SETUP=$(abspath $(TECH)) CHECK_BLOCK_DIR=$(abspath flow/ldc_cam) \
+	  CHECK_DEF=$(abspath $(ldc_cam_PLACED_DEF)) CHECK_LIMITS=$(abspath signoff/ldc_cam.limits.toml) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
 
 .PHONY: ldc_cam-rcfit
@@ -108,6 +212,13 @@ ldc_cam-rcfit: ldc_cam-route
 	$(PYTHON) flow/lib/rcfit.py --def $(BUILD)/ldc_cam/9_route.def --spef $(BUILD)/ldc_cam/9_route.spef \
 	  --output $(BUILD)/ldc_cam/rc_fit.tcl
 
+# Pictures for the documents; other levels add rules of their own
+.PHONY: pictures
+pictures:: $(BUILD)/ldc_cam/ldc_cam.png
+	cp $< doc/ldc_cam.png
+
 .PHONY: clean-ldc_cam
 clean-ldc_cam:
 	rm -rf $(BUILD)/ldc_cam
+
+-include flow/ldc_top/top.mk

@@ -88,6 +88,13 @@ set util [expr {100.0 * $area / $core_area}]
 check utilization [expr {abs($util - $block(target_util)) <= $block(util_tolerance)}] \
   [format "%.1f%% of the core, target %.1f +- %.1f" $util $block(target_util) $block(util_tolerance)]
 
+# Outline at the aspect ratio of the settings
+set width [um [$die dx]]
+set height [um [$die dy]]
+set ratio [expr {$width / $height}]
+check outline [expr {abs($ratio / $block(aspect_ratio) - 1.0) <= 0.02}] \
+  [format "die %.2f x %.2f um, %.3f:1, set %.2f:1 within 2%%" $width $height $ratio $block(aspect_ratio)]
+
 # Macro keep-outs: no cell within the halo, no macro over another
 set halo [expr {round($block(bank_halo) * $dbu)}]
 set intruders 0

@@ -18,21 +18,6 @@ proc snap_up {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
 }
 
-# Die and core
-lassign $block(die) die_width die_height
-set margin_x $block(core_margin)
-set margin_y $row_height
-initialize_floorplan -site $tech(site) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
-flow::make_tracks
-
-set core [[ord::get_db_block] getCoreArea]
-set core_left [expr {[$core xMin] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set core_right [expr {[$core xMax] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
-
 # Macros by master, in instance-name order
 proc macros_of {master} {
   set found {}
@@ -50,11 +35,67 @@ if {[llength $banks] != 4 || [llength $meshes] != 1} {
   error "floorplan: expected 4 banks and 1 mesh buffer, found [llength $banks] and [llength $meshes]"
 }
 lassign $banks bank0 bank1 bank2 bank3
-set bank_master [[$bank0 getMaster] getName]
 set bank_width [expr {[[$bank0 getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[$bank0 getMaster] getHeight] / double($dbu)}]
-set mesh_width [expr {[[[lindex $meshes 0] getMaster] getWidth] / double($dbu)}]
 set mesh_height [expr {[[[lindex $meshes 0] getMaster] getHeight] / double($dbu)}]
+
+# Area to place: cells, the growth of the scan swap in the next stage, macros
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $size}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $size}]
+  if {[info exists tech(scan_twin,[$master getName])]} {
+    set twin [[ord::get_db] findMaster [lindex $tech(scan_twin,[$master getName]) 0]]
+    set scan_growth [expr {$scan_growth + double([$twin getWidth] - [$master getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+  }
+}
+set area [expr {$cell_area + $scan_growth + $macro_area}]
+
+# Outline
+# The die has the aspect ratio of the settings and a core that holds the area
+# at the target utilization. The core is then rounded up to whole sites and
+# rows, and grown where the bank strips, the opening or the mesh buffer need more.
+set margin_x $block(core_margin)
+set margin_y $row_height
+set ratio $block(aspect_ratio)
+set wanted_core [expr {$area / ($block(target_util) / 100.0)}]
+# The die height h solves (ratio h - 2 margin_x)(h - 2 margin_y) = wanted_core
+set linear [expr {$ratio * $margin_y + $margin_x}]
+set height [expr {($linear + sqrt($linear * $linear - $ratio * (4.0 * $margin_x * $margin_y - $wanted_core))) / $ratio}]
+set core_width [snap_up [expr {$ratio * $height - 2.0 * $margin_x}] $site_width]
+set core_height [snap_up [expr {$height - 2.0 * $margin_y}] $row_height]
+
+set least_width [snap_up [expr {2.0 * $bank_width + $block(min_opening) + $site_width}] $site_width]
+if {$core_width < $least_width} {
+  set core_width $least_width
+  set core_height [snap_up [expr {$wanted_core / $core_width}] $row_height]
+}
+set upper_offset [snap_up [expr {$bank_height + $block(channel_height)}] $row_height]
+set mesh_offset [snap_up [expr {$upper_offset + $bank_height + $block(mesh_gap)}] $row_height]
+set least_height [snap_up [expr {$mesh_offset + $mesh_height}] $row_height]
+if {$core_height < $least_height} {
+  set core_height $least_height
+}
+set die_width [expr {$core_width + 2.0 * $margin_x}]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
+
+initialize_floorplan -site $tech(site) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+flow::make_tracks
+
+set core [[ord::get_db_block] getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 
 # Strips flush with the west and east core edges, on the site and row grid
 set west_x $core_left
@@ -65,8 +106,8 @@ if {$opening < $block(min_opening)} {
 }
 
 set lower_y $core_bottom
-set upper_y [expr {$core_bottom + [snap_up [expr {$bank_height + $block(channel_height)}] $row_height]}]
-set mesh_y [expr {$core_bottom + [snap_up [expr {$upper_y + $bank_height + $block(mesh_gap) - $core_bottom}] $row_height]}]
+set upper_y [expr {$core_bottom + $upper_offset}]
+set mesh_y [expr {$core_bottom + $mesh_offset}]
 if {$mesh_y + $mesh_height > $core_top} {
   error "floorplan: the mesh buffer does not fit under the top edge"
 }
@@ -158,20 +199,10 @@ if {$west_x_next > $opening_start || $opening_x_next > $east_start} {
 }
 place_group $east_names $east_start $pin_step $block(pin_layer) $die_top
 
-# Outline for the target utilization, counting the scan flops that the next
-# stage swaps in
-lassign [flow::cell_figures] count macros area
-set scan_growth 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set plain [[$inst getMaster] getName]
-  if {[info exists tech(scan_twin,$plain)]} {
-    set twin [[ord::get_db] findMaster [lindex $tech(scan_twin,$plain) 0]]
-    set scan_growth [expr {$scan_growth + ([$twin getWidth] - [[$inst getMaster] getWidth]) * [$twin getHeight] / double($dbu) / $dbu}]
-  }
-}
-set area [expr {$area + $scan_growth}]
+# Derived outline, for the run record
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
-set util [expr {100.0 * $area / $core_area}]
-set wanted [snap_up [expr {$area / ($block(target_util) / 100.0) / ($core_right - $core_left)}] $row_height]
-puts [format "FLOW floorplan die %.2f x %.2f opening %.2f util %.1f%% with scan flops (target %.1f%%, die height %.2f for it)" \
-  $die_width $die_height $opening $util $block(target_util) [expr {$wanted + 2 * $margin_y}]]
+puts [format "FLOW floorplan area %.0f um2 (cells %.0f, scan swap %.0f, macros %.0f) at %.1f%% and %.2f:1" \
+  $area $cell_area $scan_growth $macro_area $block(target_util) $ratio]
+puts [format "FLOW floorplan die %.2f x %.2f core %.2f x %.2f opening %.2f util %.1f%% with scan flops" \
+  $die_width $die_height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $opening \
+  [expr {100.0 * $area / $core_area}]]

@@ -6,13 +6,12 @@ set block(bank_master) RM_IHPSG13_1P_256x48_c2_bm_bist
 set block(mesh_master) RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Outline
-# The width is set by the two bank strips and the opening beside the upper
-# one. The height follows from the measured cell area at the target
-# utilization, scan flops included, and the floorplan stage prints the height
-# that the netlist asks for. The first estimate was 1330 x 950 um.
-set block(die) {1330.08 1062.18}
+# The floorplan stage derives the die from the netlist's area (cells, the
+# growth of the scan swap and the macros) at the target utilization and
+# aspect ratio, so the outline follows the RTL.
 set block(core_margin) 2.4
 set block(target_util) 62.0
+set block(aspect_ratio) 1.4
 set block(util_tolerance) 4.0
 set block(bank_halo) 10.0
 set block(min_opening) 130.0

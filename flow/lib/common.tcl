@@ -4,6 +4,10 @@ namespace eval flow {
   variable build $::env(BLOCK_BUILD)
   variable reports $::env(BLOCK_BUILD)/reports
   variable block_dir $::env(BLOCK_DIR)
+  variable corners {slow fast}
+  if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
+    set corners [list $::env(FLOW_CORNER)]
+  }
 }
 file mkdir $flow::reports
 
@@ -31,11 +35,12 @@ proc flow::macro_view {master kind corner} {
   }
 }
 
-# Slow for setup, fast for hold
+# Slow for setup, fast for hold, or the one corner of FLOW_CORNER
 proc flow::read_libraries {} {
   global tech block
-  define_corners slow fast
-  foreach corner {slow fast} {
+  variable corners
+  define_corners {*}$corners
+  foreach corner $corners {
     read_liberty -corner $corner $tech(lib,$corner)
     foreach master $block(macros) {
       read_liberty -corner $corner [flow::macro_view $master lib $corner]
@@ -54,7 +59,8 @@ proc flow::read_lefs {} {
 
 proc flow::set_rc {} {
   global tech
-  foreach corner {slow fast} {
+  variable corners
+  foreach corner $corners {
     foreach layer $tech(routing_layers) {
       if {[info exists tech(rc,$layer)]} {
         lassign $tech(rc,$layer) resistance capacitance

@@ -8,10 +8,12 @@ filler_placement $tech(fill_cells)
 global_connect
 check_placement
 
-flow::extract 10_fill
-flow::report_stage 10_fill
-flow::ir_drop 10_fill
+# Saved ahead of extraction, which can drop the router's patches
 flow::save_stage 10_fill
 file mkdir $flow::build/final
 write_verilog $flow::build/final/$block(top).v
 file copy -force $flow::build/10_fill.def $flow::build/final/$block(top).def
+
+flow::extract 10_fill
+flow::report_stage 10_fill
+flow::ir_drop 10_fill

@@ -3,8 +3,14 @@
 source [file dirname [info script]]/common.tcl
 flow::open_stage 8_grt propagated
 
-detailed_route -output_drc $flow::reports/9_route.drc.rpt
+set drc_report $flow::reports/9_route.drc.rpt
+detailed_route -output_drc $drc_report
 
+# Repair on the extracted routes, where the layout tool offers one; it keeps
+# the router's report of violations up to date
+flow::hook routed $drc_report
+
+# Saved ahead of extraction, which can drop the router's patches
+flow::save_stage 9_route
 flow::extract 9_route
 flow::report_stage 9_route
-flow::save_stage 9_route

@@ -295,8 +295,10 @@ def main():
     tech_lef = os.path.join(cells_dir, "lef", "sg13g2_tech.lef")
     cell_lef = os.path.join(cells_dir, "lef", "sg13g2_stdcell.lef")
     rcx = os.path.join(kit, "libs.tech", "librelane", "openrcx", "IHP_rcx_patterns.rules")
+    layer_map = os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.map")
+    cell_gds = os.path.join(cells_dir, "gds", "sg13g2_stdcell.gds")
     libs = {c: os.path.join(cells_dir, "lib", f"sg13g2_stdcell_{s}.lib") for c, s in CORNERS.items()}
-    inputs = [tech_lef, cell_lef, rcx, *libs.values()]
+    inputs = [tech_lef, cell_lef, rcx, layer_map, cell_gds, *libs.values()]
     missing = [p for p in inputs if not os.path.isfile(p)]
     if missing:
         sys.exit("techgen: missing kit files: " + " ".join(missing))
@@ -355,7 +357,8 @@ def main():
         f"set tech(cell_lef) {cell_lef}",
         f"set tech(rcx_rules) {rcx}",
         f"set tech(sram_dir) {sram_dir}",
-        f"set tech(cell_gds) {os.path.join(cells_dir, 'gds', 'sg13g2_stdcell.gds')}",
+        f"set tech(cell_gds) {cell_gds}",
+        f"set tech(layer_map) {layer_map}",
     ]
     for corner in CORNERS:
         lines.append(f"set tech(lib,{corner}) {libs[corner]}")

@@ -1,0 +1,100 @@
+{
+ "top": "ldc_top",
+ "files": [
+  "rtl/cam_arb.v",
+  "rtl/cam_ctrl.v",
+  "rtl/cam_lane.v",
+  "rtl/cam_mesh.v",
+  "rtl/cam_out.v",
+  "rtl/cam_plan.v",
+  "rtl/cam_step.v",
+  "rtl/cam_tile.v",
+  "rtl/clock_gate.v",
+  "rtl/sram_256x32.v",
+  "rtl/sram_256x48.v",
+  "rtl/ldc_cam.v",
+  "rtl/ldc_cfg_dec.v",
+  "rtl/ldc_cfg_if.v",
+  "rtl/ldc_fetch.v",
+  "rtl/ldc_fill.v",
+  "rtl/ldc_out_slice.v",
+  "rtl/ldc_retbuf.v",
+  "rtl/ldc_rst_sync.v",
+  "rtl/sram_256x64.v",
+  "rtl/sync_2ff.v",
+  "rtl/ldc_top.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 6.45,
+   "target_ns": 6.45
+  },
+  {
+   "port": "cfg_clk",
+   "period_ns": 20.0,
+   "target_ns": 20.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "cfg_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "ldc_top_tb",
+  "files": [
+   "tb/ldc_top_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=stalls",
+   "+test=cfa_tiles",
+   "+test=conflict",
+   "+test=roll_oversize",
+   "+test=edge",
+   "+test=mesh_credit",
+   "+test=errors",
+   "+test=reset_core",
+   "+test=reset_cfg",
+   "+test=reset_both",
+   "+test=latency"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/pixel.py",
+ "macros": [
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "RM_IHPSG13_1P_256x48_c2_bm_bist",
+  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "ldc_cam"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/ldc_top/setup.tcl",
+  "sdc": [
+   "constraints/ldc_top.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_lane_rate_permille",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

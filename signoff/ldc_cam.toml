@@ -1,0 +1,70 @@
+include = "signoff/ldc_cam.limits.toml"
+design = "designs/ldc_cam.json"
+
+[files]
+synth = "build/ldc_cam/synth/ldc_cam.v"
+def = "build/ldc_cam/final/ldc_cam.def"
+gds = "build/ldc_cam/final/ldc_cam.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldc_cam.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldc_cam.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan chains are stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Partition port budgets, derived from the top floorplan in the plan
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# The flow builds with the kit's LEF, whose TopVia rules differ from those
+# of the LEF that sign-off reads by default
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
