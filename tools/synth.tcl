@@ -32,7 +32,10 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check of the netlist
+set stages [file dirname $::env(SYNTH_OUT)]/stages
+file delete -force $stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
 
 file mkdir $::env(SYNTH_REPORTS)
 report_results

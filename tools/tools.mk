@@ -10,3 +10,7 @@ SYNTHESIZE = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools
 # Layout: one stage script a run
 LAYOUT = laypnr -exit -threads $(THREADS)
 PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
+
+# Equivalence of the routed netlist and the RTL, with the synthesis stages as hints
+EQUIVALENCE_WALL_S ?= 1800
+EQUIVALENCE = $(PYTHON) tools/equivalence.py --threads $(THREADS) --wall $(EQUIVALENCE_WALL_S)
