@@ -221,4 +221,11 @@ pictures:: $(BUILD)/ldc_cam/ldc_cam.png
 clean-ldc_cam:
 	rm -rf $(BUILD)/ldc_cam
 
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+
 -include flow/ldc_top/top.mk
+-include scripts/dft/dft.mk
+-include scripts/checks/checks.mk
