@@ -72,7 +72,8 @@
    "+test=reset_cfg",
    "+test=reset_both",
    "+test=latency"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "model/pixel.py",

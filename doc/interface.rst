@@ -402,8 +402,9 @@ AXI behaviour
    The engine issues reads of 1 to 4 beats, INCR, 16 bytes a beat, with
    ``axi_arid`` 0, and never crosses a 4 KB boundary in one burst. It accepts
    R beats in order. A read is issued only when the return store has room for
-   its data, and ``axi_rready`` falls only for a few cycles at a time, while a
-   partition's fill stream has no credit and the fill skid is full. A beat whose ``axi_rresp``
+   its data, and ``axi_rready`` falls only while a partition's fill stream has
+   no credit and the fill skid is full, never for more than 64 cycles in a
+   row. A beat whose ``axi_rresp``
    is not OKAY counts in AXI_ERRORS, sets ``GSTATUS.AXI_ERROR``, and its data
    is used. The slave may take any number of cycles between AR and R. The
    return store bounds the reads in flight to 256 beat pairs, which covers an
