@@ -20,6 +20,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The return buffer of the top, which the top-level bench around the partition holds
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Scan chains are stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }
@@ -68,3 +72,14 @@ load_ff = 15
 # of the LEF that sign-off reads by default
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Window origins are aligned by rule: x to 8 pixels (4 quads), y to an even quad row
+[[allow]]
+what = "constant_output"
+names = ["treq_x[0]", "treq_x[1]", "treq_y[0]"]
+reason = "the plan aligns every window to 8 pixels in x and to an even quad row in y, so these port bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cam_id"]
+reason = "the camera number is part of the partition's fixed port list for the top's tie-off; no function inside the partition depends on it"
