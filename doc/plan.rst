@@ -503,26 +503,44 @@ enable.
 Floorplan
 ---------
 
-Partition, about 1330 x 950 um (1.4:1) at 62% utilization. The four banks
-(596.48 x 118.78 um each) form two strips of two in the south. Banks 2 and 3
-lie along the south edge, flipped (MX) so that their pins face north, and
-banks 0 and 1 lie above them (R0) with their pins facing south. The lanes, the
-arbiter, the bank output registers, the stepper, the fill FIFO and the fill
-writer fill the channel between the strips, so that all four banks' words
-reach both lanes without crossing a macro. North of the upper strip lie the
-interface logic, the mesh buffer (MX, pins north), the window planner, the
-tile control and the output stage. All signal pins are on the north edge.
-Two strips of 1192.96 um leave 137 um of openings beside the upper strip,
-above the 130 um that the signals between the regions need.
+Partition. The outline follows the measured area at 62% and 1.4:1. The last
+run (runs, partition outline) measured 434,968 um2 of cells after synthesis,
+66,276 um2 more once every flop is a scan flop, and 332,888 um2 of SRAMs:
+834,132 um2 in all, so a core of 1.345 mm2 and a die of 1380.48 x 986.58 um,
+snapped to sites and rows. The four banks (596.48 x 118.78 um each) form two
+strips of two in the south. Banks 2 and 3 lie along the south edge, flipped
+(MX) so that their pins face north, and banks 0 and 1 lie above them (R0)
+with their pins facing south. The lanes, the arbiter, the bank output
+registers, the stepper, the fill FIFO and the fill writer fill the channel
+between the strips, so that all four banks' words reach both lanes without
+crossing a macro. North of the upper strip lie the interface logic, the mesh
+buffer (MX, pins north), the window planner, the tile control and the output
+stage. All signal pins are on the north edge. Two strips of 1192.96 um leave
+182.56 um of opening beside the upper strip. About 330 nets cross there,
+against 457 upright tracks after the router's adjustment, so the opening
+needs at least about 130 um.
 
-Top, about 2.72 x 2.26 mm at 64% utilization of its own cells and SRAMs over
-the core outside the partitions. A band across the north edge holds the top's
-logic, with the AXI pins in the middle of the north edge and the two return
-buffer SRAMs on either side of them, pins facing south. The configuration front
-end lies at the band's west end, the output slices at its east end. Below the
-band the partitions stand two by two, all R0: ``u_cam0`` north-west,
-``u_cam1`` north-east, ``u_cam2`` south-west, ``u_cam3`` south-east. Every
-channel is at most 25 um wide.
+Top. The die is two partitions and three channels of 20.16 um wide,
+2 x 1380.48 + 3 x 20.16 = 2821.44 um. Below the band the partitions stand two
+by two, all R0: ``u_cam0`` north-west, ``u_cam1`` north-east, ``u_cam2``
+south-west, ``u_cam3`` south-east. The band across the north edge holds the
+top's own logic. Its height follows the top's own cells and SRAMs (495,655
+um2 with scan flops) at 64% over the band's core width of 2792.64 um, so 74
+rows of 3.78 um, 279.72 um, and the die is 2328.48 um high. The AXI pins sit
+in the middle of the north edge between the two return-buffer SRAMs, whose
+pins face south. The configuration front end lies at the band's west end and
+the output slices at its east end. Every channel is 20.16 um wide, which
+keeps the partitions' origins on the site and Metal5 grids.
+
+Partition port budgets
+   Every partition port is registered on both sides. The longest wire from a
+   top flop to a partition pin is about 2.3 mm (south partitions to the output
+   slices). A buffered 2.5 mm run on TopMetal1 at the slow corner with OCV
+   took 0.40 ns clock to output plus 0.47 ns of wire and buffers. With 0.3 ns
+   of clock skew between the levels and half again for detours, that is 1.76
+   ns, so each partition port gets 2.0 ns outside, leaving 6.45 - 0.2 - 2.0 =
+   4.25 ns inside. In shift the scan ports and the reset come from the chip
+   edge (20 ns) over up to 4 ns of wire, so they get 24 ns outside.
 
 Power
 -----
