@@ -1,0 +1,204 @@
+#!/usr/bin/env python3
+"""Estimated wire R and C of a routed block against its extraction, layer by layer."""
+
+import argparse
+import os
+import re
+import statistics
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "lib"))
+from rcfit import spef_totals  # noqa: E402
+
+CUT_PATTERN = re.compile(r"^(TopVia[12]|Via[1-4])", re.IGNORECASE)
+COLUMNS = ("C layer_rc", "R layer_rc", "C wire_rc", "R wire_rc")
+LEVEL = "?"
+
+
+def fail(message):
+    sys.exit(f"FAIL  rc-correlation {LEVEL}: {message}")
+
+
+def read_tech(path):
+    """Per-layer and per-via R (kohm/um, kohm) and C (pF/um) of the flow's estimates."""
+    tech = {"rc": {}, "via_r": {}, "wire_rc": {}}
+    pattern = re.compile(r"^set tech\((rc|via_r|wire_rc),(\w+)\)\s+\{?([^}]*)\}?\s*$")
+    with open(path, encoding="utf-8") as f:
+        for line in f:
+            match = pattern.match(line.strip())
+            if match:
+                kind, name, values = match.groups()
+                numbers = [float(word) for word in values.split()]
+                tech[kind][name] = numbers[0] if kind == "via_r" else numbers
+    for kind in ("rc", "wire_rc"):
+        if not tech[kind]:
+            fail(f"{path} sets no tech({kind},...)")
+    return tech
+
+
+def read_def(path, layers):
+    """Routed length (um) per layer and via count per cut layer of each net."""
+    with open(path, encoding="utf-8") as f:
+        text = f.read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    start = text.find("\nNETS ")
+    if not match or start < 0:
+        fail(f"{path} has no units or no NETS section")
+    units = int(match.group(1))
+    body = text[start:text.find("\nEND NETS", start)]
+    nets = {}
+    for statement in body.split(";")[1:]:
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = words[1].replace("\\", "")
+        kind = "signal"
+        if "USE" in words:
+            use = words[words.index("USE") + 1]
+            if use in ("POWER", "GROUND"):
+                continue
+            kind = "clock" if use == "CLOCK" else "signal"
+        lengths = dict.fromkeys(layers, 0.0)
+        vias = {}
+        layer = None
+        last = None
+        i = 2
+        while i < len(words):
+            word = words[i]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+                layer = words[i + 1]
+                if layer not in lengths:
+                    fail(f"net {name} has wire on {layer}, which is no routing layer of the set-up")
+                last = None
+                i += 2
+                continue
+            if word == "(" and layer is not None:
+                j = words.index(")", i)
+                point = words[i + 1:j]
+                x = last[0] if point[0] == "*" else int(point[0])
+                y = last[1] if point[1] == "*" else int(point[1])
+                if last is not None:
+                    lengths[layer] += (abs(x - last[0]) + abs(y - last[1])) / units
+                last = (x, y)
+                i = j + 1
+                continue
+            if word == "RECT":
+                i = words.index(")", i) + 1
+                continue
+            if word == "TAPER":
+                i += 1
+                continue
+            if word in ("MASK", "TAPERRULE", "STYLE", "SHAPE"):
+                i += 2
+                continue
+            if layer is not None and last is not None and word != "+":
+                cut = CUT_PATTERN.match(word)
+                if cut is None:
+                    fail(f"net {name}: cannot tell the cut layer of via {word}")
+                cut_name = cut.group(1)
+                cut_name = cut_name[0].upper() + cut_name[1:].lower() if cut_name.lower().startswith("via") else \
+                    "TopVia" + cut_name[-1]
+                vias[cut_name] = vias.get(cut_name, 0) + 1
+                i += 1
+                continue
+            if layer is not None and word not in ("+", "USE", "SIGNAL", "CLOCK"):
+                fail(f"net {name}: cannot read '{word}'")
+            i += 1
+        if sum(lengths.values()) > 0:
+            nets[name] = (kind, lengths, vias)
+    if not nets:
+        fail(f"{path} has no routed nets")
+    return nets
+
+
+def print_row(name, ratios, note=""):
+    medians = [statistics.median(row[k] for row in ratios) for k in range(len(COLUMNS))]
+    print(f"{name:10} {len(ratios):6d} " + " ".join(f"{m:{len(c)}.3f}" for m, c in zip(medians, COLUMNS)) + note)
+    return medians
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--min-length", type=float, default=100.0)
+    parser.add_argument("--min-nets", type=int, default=30)
+    parser.add_argument("--c-limit", type=float, default=8.0)
+    parser.add_argument("--r-limit", type=float, default=12.0)
+    args = parser.parse_args()
+    global LEVEL
+    LEVEL = args.level
+
+    for path in (args.tech, args.def_file, args.spef):
+        if not os.path.isfile(path):
+            fail(f"cannot read {path}")
+    tech = read_tech(args.tech)
+    layers = list(tech["rc"])
+    nets = read_def(args.def_file, layers)
+    extracted = spef_totals(args.spef)
+
+    rows = {}
+    missing = 0
+    for name, (kind, lengths, vias) in nets.items():
+        total = sum(lengths.values())
+        if total <= args.min_length:
+            continue
+        if name not in extracted:
+            missing += 1
+            continue
+        capacitance, resistance = extracted[name]
+        if capacitance <= 0 or resistance <= 0:
+            fail(f"net {name} has no extracted R or C")
+        layer_c = sum(lengths[l] * tech["rc"][l][1] for l in layers)
+        layer_r = sum(lengths[l] * tech["rc"][l][0] for l in layers)
+        for cut, count in vias.items():
+            if cut not in tech["via_r"]:
+                fail(f"the set-up has no resistance for {cut}")
+            layer_r += count * tech["via_r"][cut]
+        wire_r, wire_c = tech["wire_rc"][kind]
+        dominant = max(layers, key=lambda l: lengths[l])
+        rows.setdefault(dominant, []).append((layer_c / capacitance, layer_r / resistance,
+                                              total * wire_c / capacitance, total * wire_r / resistance))
+    if missing:
+        fail(f"{missing} routed nets over {args.min_length:g} um are missing from {args.spef}")
+    if not rows:
+        fail(f"no net is longer than {args.min_length:g} um")
+
+    print(f"{args.level}: nets over {args.min_length:g} um by the layer that carries most of each, "
+          "median of estimate / extraction")
+    print(f"{'layer':10} {'nets':>6} " + " ".join(COLUMNS))
+    failures = []
+    checked = 0
+    everything = []
+    for layer in layers:
+        if layer not in rows:
+            continue
+        everything += rows[layer]
+        judged = len(rows[layer]) >= args.min_nets
+        medians = print_row(layer, rows[layer], "" if judged else f"  fewer than {args.min_nets}, not judged")
+        if judged:
+            checked += 1
+            if abs(medians[0] - 1) * 100 > args.c_limit:
+                failures.append(f"{layer} layer_rc C {100 * (medians[0] - 1):+.1f}%")
+            if abs(medians[1] - 1) * 100 > args.r_limit:
+                failures.append(f"{layer} layer_rc R {100 * (medians[1] - 1):+.1f}%")
+    # The placement estimate has one value for every layer, so it is judged on all nets together
+    overall = print_row("all", everything)
+    if abs(overall[2] - 1) * 100 > args.c_limit:
+        failures.append(f"wire_rc C {100 * (overall[2] - 1):+.1f}%")
+    if abs(overall[3] - 1) * 100 > args.r_limit:
+        failures.append(f"wire_rc R {100 * (overall[3] - 1):+.1f}%")
+    if checked == 0:
+        failures.append(f"no layer has {args.min_nets} nets")
+
+    verdict = "FAIL" if failures else "PASS"
+    detail = ", ".join(failures) if failures else \
+        f"{checked} layers within C {args.c_limit:g}% and R {args.r_limit:g}%, wire_rc C {overall[2]:.3f} R {overall[3]:.3f}"
+    print(f"{verdict}  rc-correlation {args.level}: {len(everything)} nets, {detail}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
