@@ -154,6 +154,48 @@ def case_small():
     return cameras, 2
 
 
+def case_limits():
+    # camera 0: tile 0 squeezes 264 source columns into 64, so its window is
+    # 34 beats wide and 2 quad rows high, and a fill row runs past 64 pairs
+    squeeze = piecewise([(0, 0.5), (64, 264.0), (272, 270.5)])
+
+    def wide(x, y):
+        return squeeze(x), 13.5 + y / 16
+
+    # camera 1: half a pixel to the left, so only column 0 clamps and only in
+    # x; rows are stretched by 1.9 and mirrored, so the window of each tile
+    # row is the whole frame and fills a half to its last word
+    def reach(x, y):
+        return x - 0.5, (0.5, 31.0, 0.5)[y // 16]
+
+    # camera 2: scale 2.5 over tile 0 alone, whose two passes go to border
+    first_x = piecewise([(0, 0.5), (32, 80.5), (128, 127.0)])
+    first_y = piecewise([(0, 0.5), (16, 40.5), (64, 63.0)])
+
+    # camera 3: nodes of column 7 pulled far left and rows 1 and 2 far apart
+    # over tile 7, so the frame's last tile is border; column 8 of row 0 lies
+    # beyond the right edge, so column 127 clamps in x alone
+    def last(x, y):
+        if x == 112 and y > 0:
+            sx = 10.0
+        elif x == 128:
+            sx = 128.5 if y == 0 else 127.0
+        else:
+            sx = x
+        if y == 0:
+            sy = 0.5
+        elif y == 16:
+            sy = 2.0 if x >= 96 else 16.0
+        else:
+            sy = 31.0
+        return sx, sy
+
+    return [camera(272, 16, 0, 3, mesh_from(272, 16, wide), 0),
+            camera(64, 32, 1, 3, mesh_from(64, 32, reach), 1),
+            camera(128, 64, 2, 3, mesh_from(128, 64, lambda x, y: (first_x(x), first_y(y))), 2),
+            camera(128, 32, 3, 1, mesh_from(128, 32, last), 3)], 1
+
+
 CASES = {
     "crop": case_crop,
     "tiles": case_tiles,
@@ -162,6 +204,7 @@ CASES = {
     "oversize": case_oversize,
     "edge": case_edge,
     "small": case_small,
+    "limits": case_limits,
 }
 
 
@@ -186,9 +229,47 @@ def expect_properties(name, results):
         problems.append("every edge camera must clamp")
     if name == "tiles" and any(border):
         problems.append("tiles must not output border")
+    if name == "limits":
+        problems += limits_problems(results)
     for r in results:
         if r.clamped_in_border and not r.status & tiling.STATUS_CLAMPED:
             problems.append("a clamp occurs only inside a border pass")
+    return problems
+
+
+def clamped_columns(cam):
+    """Columns of clamped positions, and whether every clamp is in x alone."""
+    columns = set()
+    x_only = True
+    for y in range(cam.height):
+        for x in range(cam.width):
+            sx, sy = pixel.position(cam.mesh, x, y)
+            cx, cy, clamped = pixel.clamp(sx, sy, cam.width, cam.height)
+            if clamped:
+                columns.add(x)
+                x_only &= cy == sy
+    return columns, x_only
+
+
+def limits_problems(results):
+    cameras, _ = case_limits()
+    problems = []
+    kinds = [[p.border for p in r.passes] for r in results]
+    if not any(p.window.w >= 33 and not p.border for p in results[0].passes):
+        problems.append("camera 0 needs a window of 33 beats or more")
+    if not all(p.window.w * ((p.window.h + 1) // 2) == tiling.HALF_WORDS for p in results[1].passes):
+        problems.append("every window of camera 1 must fill a half")
+    if kinds[2][:2] != [True, True] or any(kinds[2][2:]):
+        problems.append("camera 2 must output border for tile 0 alone")
+    if kinds[3][-2:] != [True, True] or any(kinds[3][:-2]):
+        problems.append("camera 3 must output border for its last tile alone")
+    expected = ({0}, set(), {cameras[3].width - 1})
+    for index, columns in zip((1, 2, 3), expected):
+        found, x_only = clamped_columns(cameras[index])
+        if found != columns or not x_only:
+            problems.append(f"camera {index} must clamp in x alone, in columns {sorted(columns)}")
+    if any(r.status & tiling.STATUS_CLAMPED for r in results[:1]):
+        problems.append("camera 0 must not clamp")
     return problems
 
 
