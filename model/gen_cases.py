@@ -162,18 +162,19 @@ def case_limits():
     def wide(x, y):
         return squeeze(x), 13.5 + y / 16
 
-    # camera 1: half a pixel to the left, so only column 0 clamps and only in
-    # x; rows are stretched by 1.9 and mirrored, so the window of each tile
-    # row is the whole frame and fills a half to its last word
+    # camera 1: half a pixel to the left, so only column 0 clamps, and only
+    # in x. Rows are stretched by 1.9 and mirrored, so the window of each
+    # tile row is the whole frame and fills a half to its last word
     def reach(x, y):
         return x - 0.5, (0.5, 31.0, 0.5)[y // 16]
 
-    # camera 2: scale 2.5 over tile 0 alone, whose two passes go to border
+    # camera 2: scale 2.5 over the first 32 columns, so both passes of tile 0
+    # go to border and the fill of tile 1 runs under the second
     first_x = piecewise([(0, 0.5), (32, 80.5), (128, 127.0)])
     first_y = piecewise([(0, 0.5), (16, 40.5), (64, 63.0)])
 
     # camera 3: nodes of column 7 pulled far left and rows 1 and 2 far apart
-    # over tile 7, so the frame's last tile is border; column 8 of row 0 lies
+    # over tile 7, so the frame's last tile is border. Column 8 of row 0 lies
     # beyond the right edge, so column 127 clamps in x alone
     def last(x, y):
         if x == 112 and y > 0:
