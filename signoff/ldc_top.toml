@@ -41,6 +41,52 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Clock-domain crossings between cfg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_if.packet_read_gray", "u_cfg_if.packet_write_gray", "u_cfg_if.response_read_gray", "u_cfg_if.response_write_gray"]
+reason = "Gray pointers of the packet and response FIFOs, which pass three flops into the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_dec.irq"]
+reason = "interrupt level of the core, seen on cfg_clk through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_if.packet_store"]
+reason = "packet FIFO words, read on core_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_if.response_store"]
+to = ["u_cfg_if.cfgo_data"]
+reason = "response FIFO words, read on cfg_clk only behind the synchronized write pointer"
+
+# Resets: each is asserted asynchronously and released through two flops in
+# its own domain, and the other domain sees it through a plain synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_sync.u_core_sync.stage1", "u_rst_sync.u_core_sync.stage2", "u_cfg_if.u_core_view.stage1"]
+modes = ["func"]
+reason = "core reset, released through its synchronizer and seen on cfg_clk as core_in_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_rst_sync.u_cfg_sync.stage1", "u_rst_sync.u_cfg_sync.stage2", "u_cfg_if.u_cfg_view.stage1"]
+modes = ["func"]
+reason = "configuration reset, released through its synchronizer and seen on core_clk as cfg_in_reset"
+
+# Bit 0 of a partition's tile row is constant, so its timing view gives the
+# pin no arc and the pin looks unclocked
+[[crossing]]
+scheme = "static"
+from = ["u_cam*.treq_y"]
+to = ["u_fetch.g_cam[*].y_quad"]
+reason = "the plan aligns every window to an even quad row, so treq_y[0] is always 0 and the other bits are timed on core_clk through the view"
+
 # Scan ports carry no data in the functional mode
 [[timing.port]]
 name = "scan_*"
