@@ -35,9 +35,9 @@ KIT_FILES := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g
                         $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
                         $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map)
 
-# Wire R and C fitted to an extraction, once one is adopted: make ldc_cam-rcfit
-# writes build/ldc_cam/rc_fit.tcl, to be copied to flow/lib/rc_fit.tcl.
-RC_FIT := $(wildcard flow/lib/rc_fit.tcl)
+# Wire C and the placement estimate fitted to the partition's extraction
+# (make ldc_cam-rcfit writes it)
+RC_FIT := $(wildcard flow/ldc_cam/rc_fit.tcl)
 
 $(BUILD)/tech/stamp: flow/lib/techgen.py flow/lib/stamp.py $(KIT_FILES) $(RC_FIT)
 	@mkdir -p $(@D)
@@ -206,11 +206,6 @@ ldc_cam-check-floorplan: $(BUILD)/ldc_cam/stamps/place
 	env TECH_SETUP=$(abspath $(TECH)) CHECK_BLOCK_DIR=$(abspath flow/ldc_cam) \
 	  CHECK_DEF=$(abspath $(ldc_cam_PLACED_DEF)) CHECK_LIMITS=$(abspath signoff/ldc_cam.limits.toml) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
-
-.PHONY: ldc_cam-rcfit
-ldc_cam-rcfit: ldc_cam-route
-	$(PYTHON) flow/lib/rcfit.py --def $(BUILD)/ldc_cam/9_route.def --spef $(BUILD)/ldc_cam/9_route.spef \
-	  --output $(BUILD)/ldc_cam/rc_fit.tcl
 
 # Pictures for the documents; other levels add rules of their own
 .PHONY: pictures

@@ -24,18 +24,29 @@ KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MACRO_DIR := $(BUILD)/ldc_top/macros
 TOP_TECH := $(BUILD)/ldc_top/tech.tcl
 
-$(TOP_TECH): $(CAM_VIEW_FILES) $(BUILD)/tech/stamp flow/ldc_top/top.mk flow/ldc_top/open_tm1.py
+# The kit set-up again, with wire C and the placement estimate fitted to the
+# top's own extraction (make ldc_top-rcfit), since its nets are longer and
+# run higher than the partition's
+TOP_KIT_TECH := $(BUILD)/tech/sg13g2_top.tcl
+TOP_RC_FIT := $(wildcard flow/ldc_top/rc_fit.tcl)
+
+$(BUILD)/tech/top-stamp: flow/lib/techgen.py flow/lib/stamp.py $(KIT_FILES) $(TOP_RC_FIT)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --inputs $^ --settings PDK_ROOT=$(PDK_ROOT) --outputs $(TOP_KIT_TECH) -- \
+	  $(PYTHON) flow/lib/techgen.py --pdk-root $(PDK_ROOT) --output $(TOP_KIT_TECH) $(if $(TOP_RC_FIT),--fit $(TOP_RC_FIT))
+
+$(TOP_TECH): $(CAM_VIEW_FILES) $(BUILD)/tech/top-stamp flow/ldc_top/top.mk flow/ldc_top/open_tm1.py
 	@rm -rf $(TOP_MACRO_DIR) && mkdir -p $(TOP_MACRO_DIR)/lib $(TOP_MACRO_DIR)/lef $(TOP_MACRO_DIR)/gds
 	@for kind in lib lef gds; do ln -s $(KIT_SRAM)/$$kind/* $(TOP_MACRO_DIR)/$$kind/ || exit 1; done
 	@$(PYTHON) flow/ldc_top/open_tm1.py $(CAM_VIEWS)/ldc_cam.lef $(TOP_MACRO_DIR)/lef/ldc_cam.lef
 	@ln -s $(abspath $(CAM_GDS)) $(TOP_MACRO_DIR)/gds/ldc_cam.gds
-	@sed -n 's/^set tech(macro_corner,\([a-z]*\)) \(.*\)/\1 \2/p' $(TECH) | while read corner name; do \
+	@sed -n 's/^set tech(macro_corner,\([a-z]*\)) \(.*\)/\1 \2/p' $(TOP_KIT_TECH) | while read corner name; do \
 	  ln -s $(abspath $(CAM_VIEWS))/ldc_cam.$$corner.lib $(TOP_MACRO_DIR)/lib/ldc_cam_$$name.lib || exit 1; done
-	@grep -q '^set tech(sram_dir) ' $(TECH) || { echo "$(TECH) names no SRAM folder"; exit 1; }
-	@{ echo "# Written by make $(TOP_TECH) (flow/ldc_top/top.mk) from $(TECH)"; \
+	@grep -q '^set tech(sram_dir) ' $(TOP_KIT_TECH) || { echo "$(TOP_KIT_TECH) names no SRAM folder"; exit 1; }
+	@{ echo "# Written by make $(TOP_TECH) (flow/ldc_top/top.mk) from $(TOP_KIT_TECH)"; \
 	  echo "# with the top's macro folder; the sha256 of the partition's views there follows"; \
 	  cat $(TOP_MACRO_DIR)/lef/ldc_cam.lef $(TOP_MACRO_DIR)/lib/ldc_cam_* | sha256sum | sed 's/^/# /'; \
-	  sed 's|^set tech(sram_dir) .*|set tech(sram_dir) $(abspath $(TOP_MACRO_DIR))|' $(TECH); } > $@.tmp
+	  sed 's|^set tech(sram_dir) .*|set tech(sram_dir) $(abspath $(TOP_MACRO_DIR))|' $(TOP_KIT_TECH); } > $@.tmp
 	@mv $@.tmp $@
 
 # The block macros read $(TECH) as they are expanded, so it names the top's

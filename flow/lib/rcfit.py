@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Fit per-layer wire R and C to an extraction of a routed block.
+"""Fit wire R and C per layer, and the placement estimate, to an extraction of a routed block.
 
-Reads the routed DEF and the SPEF that the flow's extraction wrote, sums each
-net's routed length by layer, and solves for the R and C per um of each layer
-that best give the extracted totals. The result is a Tcl file of the same
-keys as the technology set-up, for techgen.py --fit.
+Takes the nets over a minimum length, sums each one's routed length by layer
+and its vias by cut, and scales the set-up's R and C of each layer until the
+median estimate of the nets that the layer carries most of equals their
+extraction. Via R stays the kit's. The result is a Tcl file for techgen.py
+--fit.
 """
 
 import argparse
@@ -14,51 +15,98 @@ import sys
 import numpy
 
 
-def def_lengths(path, layers):
-    """Routed length (um) per layer and via count of each regular net."""
-    text = open(path, encoding="utf-8").read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+CUT_PATTERN = re.compile(r"^(TopVia[12]|Via[1-4])", re.IGNORECASE)
+
+
+def read_tech(path):
+    """Per-layer and per-via R (kohm/um, kohm) and C (pF/um) of the flow's estimates."""
+    tech = {"rc": {}, "via_r": {}, "wire_rc": {}}
+    pattern = re.compile(r"^set tech\((rc|via_r|wire_rc),(\w+)\)\s+\{?([^}]*)\}?\s*$")
+    with open(path, encoding="utf-8") as f:
+        for line in f:
+            match = pattern.match(line.strip())
+            if match:
+                kind, name, values = match.groups()
+                numbers = [float(word) for word in values.split()]
+                tech[kind][name] = numbers[0] if kind == "via_r" else numbers
+    for kind in ("rc", "wire_rc"):
+        if not tech[kind]:
+            raise ValueError(f"{path} sets no tech({kind},...)")
+    return tech
+
+
+def read_def(path, layers):
+    """Routed length (um) per layer and via count per cut layer of each net."""
+    with open(path, encoding="utf-8") as f:
+        text = f.read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     start = text.find("\nNETS ")
-    if start < 0:
-        sys.exit(f"rcfit: {path} has no NETS section")
+    if not match or start < 0:
+        raise ValueError(f"{path} has no units or no NETS section")
+    units = int(match.group(1))
     body = text[start:text.find("\nEND NETS", start)]
     nets = {}
-    for statement in body.split(";"):
+    for statement in body.split(";")[1:]:
         words = statement.split()
         if len(words) < 2 or words[0] != "-":
             continue
         name = words[1].replace("\\", "")
+        kind = "signal"
+        if "USE" in words:
+            use = words[words.index("USE") + 1]
+            if use in ("POWER", "GROUND"):
+                continue
+            kind = "clock" if use == "CLOCK" else "signal"
         lengths = dict.fromkeys(layers, 0.0)
-        vias = 0
+        vias = {}
         layer = None
         last = None
         i = 2
         while i < len(words):
             word = words[i]
-            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
-                layer = words[i + 1] if i + 1 < len(words) else None
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+                layer = words[i + 1]
+                if layer not in lengths:
+                    raise ValueError(f"net {name} has wire on {layer}, which is no routing layer of the set-up")
                 last = None
                 i += 2
                 continue
             if word == "(" and layer is not None:
                 j = words.index(")", i)
                 point = words[i + 1:j]
-                if len(point) >= 2:
-                    x = last[0] if point[0] == "*" else int(point[0])
-                    y = last[1] if point[1] == "*" else int(point[1])
-                    if last is not None and layer in lengths:
-                        lengths[layer] += (abs(x - last[0]) + abs(y - last[1])) / units
-                    last = (x, y)
+                x = last[0] if point[0] == "*" else int(point[0])
+                y = last[1] if point[1] == "*" else int(point[1])
+                if last is not None:
+                    lengths[layer] += (abs(x - last[0]) + abs(y - last[1])) / units
+                last = (x, y)
                 i = j + 1
                 continue
             if word == "RECT":
                 i = words.index(")", i) + 1
                 continue
-            if layer is not None and last is not None and word not in ("+", "SHAPE") and not word.isupper():
-                vias += 1
+            if word == "TAPER":
+                i += 1
+                continue
+            if word in ("MASK", "TAPERRULE", "STYLE", "SHAPE"):
+                i += 2
+                continue
+            if layer is not None and last is not None and word != "+":
+                cut = CUT_PATTERN.match(word)
+                if cut is None:
+                    raise ValueError(f"net {name}: cannot tell the cut layer of via {word}")
+                cut_name = cut.group(1)
+                cut_name = cut_name[0].upper() + cut_name[1:].lower() if cut_name.lower().startswith("via") else \
+                    "TopVia" + cut_name[-1]
+                vias[cut_name] = vias.get(cut_name, 0) + 1
+                i += 1
+                continue
+            if layer is not None and word not in ("+", "USE", "SIGNAL", "CLOCK"):
+                raise ValueError(f"net {name}: cannot read '{word}'")
             i += 1
-        if any(lengths.values()):
-            nets[name] = (lengths, vias)
+        if sum(lengths.values()) > 0:
+            nets[name] = (kind, lengths, vias)
+    if not nets:
+        raise ValueError(f"{path} has no routed nets")
     return nets
 
 
@@ -98,42 +146,75 @@ def spef_totals(path):
     return totals
 
 
+def refine(values, lengths, fixed, extracted, dominant, min_nets):
+    """Scale each layer's value so that the median estimate of the long nets
+    it carries most of equals their extraction; a few rounds settle the
+    interplay between layers."""
+    for _ in range(8):
+        for layer in values:
+            ratios = [(sum(lengths[n][l] * values[l] for l in values) + fixed[n]) / extracted[n]
+                      for n in dominant.get(layer, [])]
+            if len(ratios) >= min_nets:
+                values[layer] /= numpy.median(ratios)
+    return values
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--layers", nargs="+", default=["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"])
+    parser.add_argument("--tech", required=True, help="the set-up the block was built with")
+    parser.add_argument("--min-length", type=float, default=100.0,
+                        help="nets longer than this (um) are fitted")
+    parser.add_argument("--min-nets", type=int, default=30)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    lengths = def_lengths(args.def_file, args.layers)
+    try:
+        tech = read_tech(args.tech)
+        layers = list(tech["rc"])
+        nets = read_def(args.def_file, layers)
+    except ValueError as error:
+        sys.exit(f"rcfit: {error}")
     totals = spef_totals(args.spef)
-    common = sorted(set(lengths) & set(totals))
-    if len(common) < 10 * len(args.layers):
-        sys.exit(f"rcfit: only {len(common)} nets both routed and extracted")
+    common = sorted(n for n in set(nets) & set(totals) if sum(nets[n][1].values()) > args.min_length)
+    if len(common) < args.min_nets:
+        sys.exit(f"rcfit: only {len(common)} nets over {args.min_length:g} um both routed and extracted")
 
-    rows = numpy.array([[lengths[n][0][l] for l in args.layers] for n in common])
-    vias = numpy.array([lengths[n][1] for n in common], dtype=float)
-    caps = numpy.array([totals[n][0] for n in common])
-    ress = numpy.array([totals[n][1] for n in common])
-    used = [i for i, l in enumerate(args.layers) if rows[:, i].sum() > 0]
-    fit_c, *_ = numpy.linalg.lstsq(rows[:, used], caps, rcond=None)
-    fit_r, *_ = numpy.linalg.lstsq(numpy.column_stack([rows[:, used], vias]), ress, rcond=None)
-    if (fit_c <= 0).any() or (fit_r[:-1] <= 0).any():
-        sys.exit("rcfit: a layer came out with R or C of zero or less; the sample is too small")
-    total_length = rows.sum()
+    lengths = {n: nets[n][1] for n in common}
+    caps = {n: totals[n][0] for n in common}
+    ress = {n: totals[n][1] for n in common}
+    via_r = {}
+    for n in common:
+        for cut, count in nets[n][2].items():
+            if cut not in tech["via_r"]:
+                sys.exit(f"rcfit: the set-up has no resistance for {cut}")
+        via_r[n] = sum(count * tech["via_r"][cut] for cut, count in nets[n][2].items())
+    dominant = {}
+    for n in common:
+        dominant.setdefault(max(layers, key=lambda l: lengths[n][l]), []).append(n)
+
+    # C and R per layer start from the set-up and are scaled on the long nets
+    # that each layer carries most of, as the correlation check judges them
+    zero = dict.fromkeys(common, 0.0)
+    fit_c = refine({l: tech["rc"][l][1] for l in layers}, lengths, zero, caps, dominant, args.min_nets)
+    fit_r = refine({l: tech["rc"][l][0] for l in layers}, lengths, via_r, ress, dominant, args.min_nets)
 
     lines = [
-        f"# Generated by flow/lib/rcfit.py --def {args.def_file} --spef {args.spef} --output {args.output}",
-        f"# {len(common)} nets, {total_length:.0f} um of routed wire",
+        f"# Generated by flow/lib/rcfit.py --def {args.def_file} --spef {args.spef} --tech {args.tech} --output {args.output}",
+        f"# {len(common)} nets over {args.min_length:g} um",
     ]
-    for k, i in enumerate(used):
-        share = rows[:, i].sum() / total_length
-        lines.append(f"set fit(rc,{args.layers[i]}) {{{fit_r[k]:.4e} {fit_c[k]:.4e}}}  ;# {100 * share:.1f}% of the wire")
-    lines.append(f"set fit(wire_rc,signal) {{{ress.sum() / total_length:.4e} {caps.sum() / total_length:.4e}}}")
-    predicted = rows[:, used] @ fit_c
-    spread = numpy.abs(predicted - caps) / numpy.maximum(caps, 1e-6)
-    lines.append(f"# median relative error of net capacitance {100 * numpy.median(spread):.1f}%")
+    for layer in layers:
+        count = len(dominant.get(layer, []))
+        note = f"{count} nets" if count >= args.min_nets else f"{count} nets, set-up value kept"
+        lines.append(f"set fit(rc,{layer}) {{{fit_r[layer]:.4e} {fit_c[layer]:.4e}}}  ;# {note}")
+
+    # The placement estimate has one R and C per um for all layers and no
+    # vias, so it takes the median over the long nets
+    total = {n: sum(lengths[n].values()) for n in common}
+    wire_r = numpy.median([ress[n] / total[n] for n in common])
+    wire_c = numpy.median([caps[n] / total[n] for n in common])
+    lines.append(f"set fit(wire_rc,signal) {{{wire_r:.4e} {wire_c:.4e}}}")
     with open(args.output, "w", encoding="utf-8") as f:
         f.write("\n".join(lines) + "\n")
     print("\n".join(lines))

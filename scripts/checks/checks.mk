@@ -29,11 +29,16 @@ $(CHECKS_OUT)/$(1)/stamps/rcx: $(BUILD)/$(1)/stamps/fill $$($(1)_CHECK_DEF) $$($
 	  $(OPENROAD_RUN) scripts/checks/extract.tcl
 	@grep -h '^extract:' $(CHECKS_OUT)/$(1)/extract.log || true
 
-.PHONY: $(1)-rc-correlation $(1)-margin-check $(1)-em-check
+.PHONY: $(1)-rc-correlation $(1)-rcfit $(1)-margin-check $(1)-em-check
 $(1)-rc-correlation: $(CHECKS_OUT)/$(1)/stamps/rcx
-	@$(PYTHON) flow/lib/rcfit.py --def $$($(1)_CHECK_DEF) --spef $$($(1)_CHECK_RCX) --output $(CHECKS_OUT)/$(1)/rc_fit.tcl
 	@$(PYTHON) scripts/checks/rc_correlation.py --level $(1) --tech $$($(1)_CHECK_TECH) \
 	  --def $$($(1)_CHECK_DEF) --spef $$($(1)_CHECK_RCX) --min-length $(RC_MIN_LENGTH) --min-nets $(RC_MIN_NETS)
+
+# A new fit of the level's wire R and C and placement estimate, from this
+# extraction; it is adopted by committing it, and the level is then rebuilt
+$(1)-rcfit: $(CHECKS_OUT)/$(1)/stamps/rcx
+	$(PYTHON) flow/lib/rcfit.py --def $$($(1)_CHECK_DEF) --spef $$($(1)_CHECK_RCX) --tech $$($(1)_CHECK_TECH) \
+	  --output flow/$(1)/rc_fit.tcl
 
 # Setup slack at the slow corner in the functional mode: the placement and
 # clock tree stages on their own estimates, the final layout on the extraction

@@ -3,112 +3,18 @@
 
 import argparse
 import os
-import re
 import statistics
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "lib"))
-from rcfit import spef_totals  # noqa: E402
+from rcfit import read_def, read_tech, spef_totals  # noqa: E402
 
-CUT_PATTERN = re.compile(r"^(TopVia[12]|Via[1-4])", re.IGNORECASE)
 COLUMNS = ("C layer_rc", "R layer_rc", "C wire_rc", "R wire_rc")
 LEVEL = "?"
 
 
 def fail(message):
     sys.exit(f"FAIL  rc-correlation {LEVEL}: {message}")
-
-
-def read_tech(path):
-    """Per-layer and per-via R (kohm/um, kohm) and C (pF/um) of the flow's estimates."""
-    tech = {"rc": {}, "via_r": {}, "wire_rc": {}}
-    pattern = re.compile(r"^set tech\((rc|via_r|wire_rc),(\w+)\)\s+\{?([^}]*)\}?\s*$")
-    with open(path, encoding="utf-8") as f:
-        for line in f:
-            match = pattern.match(line.strip())
-            if match:
-                kind, name, values = match.groups()
-                numbers = [float(word) for word in values.split()]
-                tech[kind][name] = numbers[0] if kind == "via_r" else numbers
-    for kind in ("rc", "wire_rc"):
-        if not tech[kind]:
-            fail(f"{path} sets no tech({kind},...)")
-    return tech
-
-
-def read_def(path, layers):
-    """Routed length (um) per layer and via count per cut layer of each net."""
-    with open(path, encoding="utf-8") as f:
-        text = f.read()
-    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    start = text.find("\nNETS ")
-    if not match or start < 0:
-        fail(f"{path} has no units or no NETS section")
-    units = int(match.group(1))
-    body = text[start:text.find("\nEND NETS", start)]
-    nets = {}
-    for statement in body.split(";")[1:]:
-        words = statement.split()
-        if len(words) < 2 or words[0] != "-":
-            continue
-        name = words[1].replace("\\", "")
-        kind = "signal"
-        if "USE" in words:
-            use = words[words.index("USE") + 1]
-            if use in ("POWER", "GROUND"):
-                continue
-            kind = "clock" if use == "CLOCK" else "signal"
-        lengths = dict.fromkeys(layers, 0.0)
-        vias = {}
-        layer = None
-        last = None
-        i = 2
-        while i < len(words):
-            word = words[i]
-            if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
-                layer = words[i + 1]
-                if layer not in lengths:
-                    fail(f"net {name} has wire on {layer}, which is no routing layer of the set-up")
-                last = None
-                i += 2
-                continue
-            if word == "(" and layer is not None:
-                j = words.index(")", i)
-                point = words[i + 1:j]
-                x = last[0] if point[0] == "*" else int(point[0])
-                y = last[1] if point[1] == "*" else int(point[1])
-                if last is not None:
-                    lengths[layer] += (abs(x - last[0]) + abs(y - last[1])) / units
-                last = (x, y)
-                i = j + 1
-                continue
-            if word == "RECT":
-                i = words.index(")", i) + 1
-                continue
-            if word == "TAPER":
-                i += 1
-                continue
-            if word in ("MASK", "TAPERRULE", "STYLE", "SHAPE"):
-                i += 2
-                continue
-            if layer is not None and last is not None and word != "+":
-                cut = CUT_PATTERN.match(word)
-                if cut is None:
-                    fail(f"net {name}: cannot tell the cut layer of via {word}")
-                cut_name = cut.group(1)
-                cut_name = cut_name[0].upper() + cut_name[1:].lower() if cut_name.lower().startswith("via") else \
-                    "TopVia" + cut_name[-1]
-                vias[cut_name] = vias.get(cut_name, 0) + 1
-                i += 1
-                continue
-            if layer is not None and word not in ("+", "USE", "SIGNAL", "CLOCK"):
-                fail(f"net {name}: cannot read '{word}'")
-            i += 1
-        if sum(lengths.values()) > 0:
-            nets[name] = (kind, lengths, vias)
-    if not nets:
-        fail(f"{path} has no routed nets")
-    return nets
 
 
 def print_row(name, ratios, note=""):
@@ -134,9 +40,12 @@ def main():
     for path in (args.tech, args.def_file, args.spef):
         if not os.path.isfile(path):
             fail(f"cannot read {path}")
-    tech = read_tech(args.tech)
-    layers = list(tech["rc"])
-    nets = read_def(args.def_file, layers)
+    try:
+        tech = read_tech(args.tech)
+        layers = list(tech["rc"])
+        nets = read_def(args.def_file, layers)
+    except ValueError as error:
+        fail(str(error))
     extracted = spef_totals(args.spef)
 
     rows = {}
