@@ -29,8 +29,12 @@ add_pdn_connect -grid core -layers [list TopMetal1 $block(supply_pin_layer)]
 
 # Partitions
 # Their TopMetal1 straps are their supply pins; nothing is drawn over them
-# but the vias up to the TopMetal2 straps.
-define_pdn_grid -name partition -macro -cells $block(partition_master) -voltage_domains CORE
+# but the vias up to the TopMetal2 straps. The band's Metal4 straps keep a
+# halo from them, since a strap's via stack at a partition's edge lands on
+# TopMetal1 beside the partition's own pins (1.57 um apart where TM1 needs
+# 1.64).
+define_pdn_grid -name partition -macro -cells $block(partition_master) -voltage_domains CORE \
+  -halo $block(partition_pdn_halo)
 add_pdn_connect -grid partition -layers [list TopMetal1 $block(supply_pin_layer)]
 
 # Return buffer SRAMs

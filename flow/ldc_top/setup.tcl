@@ -61,6 +61,14 @@ set block(signal_layers) {Metal1 TopMetal1}
 set block(clock_layers) {Metal2 TopMetal1}
 set block(grt_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# The top is placed on ideal clocks, while each partition's registers see a
+# tree of their own (2.27 to 2.43 ns at the slow corner), so placement reads
+# the top's slack further ahead of the extraction than the partition's. The
+# global route then read 0.39 ns worse than the tree on the partitions' long
+# output nets, so the tree stage repairs with the same margin to reach it.
+set block(setup_margin,place) 0.30
+set block(setup_margin,cts) 0.30
+
 # Power grid
 # The top's share of the static drop is 1.0% a rail, at the slow corner's
 # supply. TopMetal2 straps wider than 5 um must keep 5 um apart over a
@@ -73,6 +81,7 @@ set block(ring_width) 4.0
 set block(ring_spacing) 2.0
 set block(ring_offset) 1.0
 set block(rail_width) 0.44
+set block(partition_pdn_halo) 2.0
 set block(band_metal4_width) 1.6
 set block(band_metal4_pitch) 50.4
 set block(band_metal4_offset) 10.0
