@@ -216,6 +216,11 @@ pictures:: $(BUILD)/ldc_cam/ldc_cam.png
 clean-ldc_cam:
 	rm -rf $(BUILD)/ldc_cam
 
+# Sign-off of both levels from the sources: RECORD=1 renews runs/signoff.csv
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) RECORD=$(or $(RECORD),0) bash scripts/signoff.sh
+
 # Landing checks, as CI runs them
 .PHONY: ci
 ci:

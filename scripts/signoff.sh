@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Sign-off of both levels: rebuild to GDS, the sign-off command on the
+# partition and then the top, and the project's own checks. Every step runs;
+# the run fails if any step failed or a level is not signed off.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+RECORD=${RECORD:-0}
+LOGS=build/signoff/logs
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+        tail -n 15 "$LOGS/$name.log" | sed 's/^/        /'
+    fi
+}
+
+# A level counts as signed off only on SIGNOFF PASS. OPEN and PARTIAL exit 0,
+# so the verdict line is read.
+level() {
+    local name=$1
+    local record=()
+    [ "$RECORD" = 1 ] && record=(--record)
+    signoff run "signoff/$name.toml" -j "$THREADS" --out "build/signoff/$name" "${record[@]}" || return 1
+    grep -q '^SIGNOFF PASS ' "$LOGS/signoff-$name.log"
+}
+
+# Layout of both levels to GDS, and the pictures
+step build-ldc_cam make THREADS="$THREADS" ldc_cam
+step build-ldc_top make THREADS="$THREADS" ldc_top ldc_top-gds
+step pictures make THREADS="$THREADS" pictures
+
+# The sign-off command, one level at a time
+step signoff-ldc_cam level ldc_cam
+step signoff-ldc_top level ldc_top
+
+# Own checks
+step flat-timing make THREADS="$THREADS" flat-timing
+step rc-correlation make THREADS="$THREADS" rc-correlation
+step margin-check make THREADS="$THREADS" margin-check
+step em-check make THREADS="$THREADS" em-check
+step ldc_cam-scan-sim make THREADS="$THREADS" ldc_cam-scan-sim
+step ldc_top-scan-sim make THREADS="$THREADS" ldc_top-scan-sim
+step xcheck make THREADS="$THREADS" xcheck
+step ldc_cam-check-floorplan make THREADS="$THREADS" ldc_cam-check-floorplan
+step ldc_top-check-floorplan make THREADS="$THREADS" ldc_top-check-floorplan
+step ldc_top-check-tm2 make THREADS="$THREADS" ldc_top-check-tm2
+
+# Verdicts and the first lines of each result, for the run record
+{
+    for name in ldc_cam ldc_top; do
+        grep -E '^(PASS|FAIL|OPEN|SIGNOFF) ' "$LOGS/signoff-$name.log" || echo "signoff-$name: no verdict"
+    done
+    for log in "$LOGS"/*.log; do
+        case $log in *signoff-*|*build-*|*pictures*) continue ;; esac
+        grep -hE '^(PASS|FAIL|OPEN|check_tm2|RESULT) ' "$log" | head -n 12
+    done
+} > build/signoff/summary.txt
+echo
+cat build/signoff/summary.txt
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
