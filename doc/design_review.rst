@@ -90,7 +90,10 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
      - medium
      - A ``test_mode`` mux after the last re-register stage, at the top and
        in each partition.
-     - The scan shift simulation through every chain (not yet written).
+     - The scan shift simulation through every chain of both levels
+       (``make ldc_cam-scan-sim ldc_top-scan-sim``). The re-register flops
+       lie on the chains, so the stream passes 0 through them, and a second
+       run releases the reset ports only as shifting starts.
    * - R9
      - At 1330 um the openings beside the upper bank strip carry about 300
        signals in about 340 tracks.

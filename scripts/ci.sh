@@ -38,8 +38,8 @@ step model-selfcheck python3 model/selfcheck.py
 step model-cases python3 model/gen_cases.py --check
 
 # Function checks on the sources
-signoff_step signoff-ldc_cam signoff/ldc_cam.toml --only lock,design,bench,mutants --out build/signoff/ci_ldc_cam
-signoff_step signoff-ldc_top signoff/ldc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_ldc_top
+signoff_step signoff-ldc_cam signoff/ldc_cam.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ldc_cam
+signoff_step signoff-ldc_top signoff/ldc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ldc_top
 
 # Partition at full size, then the top on its views
 step ldc_cam-route make THREADS="$THREADS" ldc_cam-route
