@@ -64,6 +64,12 @@ def main():
         layouts.append(os.path.join(tech["sram_dir"], "gds", master + ".gds"))
     lefs += args.block_lef
     layouts += args.block_gds
+
+    # The reader takes relative LEF and layout paths from the DEF's folder
+    # and, where a file is not found there, leaves an empty cell with only a
+    # warning, so every path is made absolute
+    lefs = [os.path.abspath(path) for path in lefs]
+    layouts = [os.path.abspath(path) for path in layouts]
     missing = [path for path in lefs + layouts + [tech["layer_map"], args.def_file] if not os.path.isfile(path)]
     if missing:
         sys.exit("gds_merge: missing " + " ".join(missing))
@@ -91,6 +97,9 @@ def main():
     undrawn = sorted(masters - drawn)
     if undrawn:
         sys.exit(f"gds_merge: no layout for {len(undrawn)} masters, {' '.join(undrawn[:10])}")
+    empty = sorted(name for name in masters if layout.cell(name) is None or layout.cell(name).bbox().empty())
+    if empty:
+        sys.exit(f"gds_merge: {len(empty)} placed masters came out empty, {' '.join(empty[:10])}")
 
     # Port shapes on the pin datatype also stand on the drawn metal, so that
     # wires of the level above join them, and each port needs its label
