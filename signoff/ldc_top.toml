@@ -41,6 +41,17 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# AXI read port fields that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[*]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize[*]", "axi_arburst[*]", "axi_arlock", "axi_arcache[*]", "axi_arprot[*]", "axi_arqos[*]"]
+reason = "the interface issues every read with ID 0, 16-byte aligned, of 1 to 4 beats of 16 bytes, INCR, and fixed lock, cache, protection and QoS values"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[*]", "axi_rlast", "axi_rdata[12]", "axi_rdata[13]", "axi_rdata[14]", "axi_rdata[15]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]", "axi_rdata[44]", "axi_rdata[45]", "axi_rdata[46]", "axi_rdata[47]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]", "axi_rdata[76]", "axi_rdata[77]", "axi_rdata[78]", "axi_rdata[79]", "axi_rdata[92]", "axi_rdata[93]", "axi_rdata[94]", "axi_rdata[95]", "axi_rdata[108]", "axi_rdata[109]", "axi_rdata[110]", "axi_rdata[111]", "axi_rdata[124]", "axi_rdata[125]", "axi_rdata[126]", "axi_rdata[127]"]
+reason = "bursts return in order with ID 0 and known lengths, so ID and last are not needed; each 16-bit word of a beat carries a 12-bit pixel in its low bits"
+
 # Clock-domain crossings between cfg_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
