@@ -503,11 +503,11 @@ enable.
 Floorplan
 ---------
 
-Partition. The outline follows the measured area at 62% and 1.4:1. The last
-run (runs, partition outline) measured 434,968 um2 of cells after synthesis,
-66,276 um2 more once every flop is a scan flop, and 332,888 um2 of SRAMs:
-834,132 um2 in all, so a core of 1.345 mm2 and a die of 1380.48 x 986.58 um,
-snapped to sites and rows. The four banks (596.48 x 118.78 um each) form two
+Partition. The outline follows the measured area at 62% and 1.4:1. The
+frozen RTL (runs, first whole sign-off) measured 434,224 um2 of cells after
+synthesis, 66,276 um2 more once every flop is a scan flop, and 332,888 um2 of
+SRAMs: 833,389 um2 in all, so a core of 1.344 mm2 (2,864 sites by 259 rows)
+and a die of 1379.52 x 986.58 um. The four banks (596.48 x 118.78 um each) form two
 strips of two in the south. Banks 2 and 3 lie along the south edge, flipped
 (MX) so that their pins face north, and banks 0 and 1 lie above them (R0)
 with their pins facing south. The lanes, the arbiter, the bank output
@@ -516,16 +516,16 @@ between the strips, so that all four banks' words reach both lanes without
 crossing a macro. North of the upper strip lie the interface logic, the mesh
 buffer (MX, pins north), the window planner, the tile control and the output
 stage. All signal pins are on the north edge. Two strips of 1192.96 um leave
-182.56 um of opening beside the upper strip. About 330 nets cross there,
+181.60 um of opening beside the upper strip. About 330 nets cross there,
 against 457 upright tracks after the router's adjustment, so the opening
 needs at least about 130 um.
 
 Top. The die is two partitions and three channels of 20.16 um wide,
-2 x 1380.48 + 3 x 20.16 = 2821.44 um. Below the band the partitions stand two
+2 x 1379.52 + 3 x 20.16 = 2819.52 um. Below the band the partitions stand two
 by two, all R0: ``u_cam0`` north-west, ``u_cam1`` north-east, ``u_cam2``
 south-west, ``u_cam3`` south-east. The band across the north edge holds the
-top's own logic. Its height follows the top's own cells and SRAMs (495,655
-um2 with scan flops) at 64% over the band's core width of 2792.64 um, so 74
+top's own logic. Its height follows the top's own cells and SRAMs (496,874
+um2 with scan flops) at 64% over the band's core width of 2790.72 um, so 74
 rows of 3.78 um, 279.72 um, and the die is 2328.48 um high. The AXI pins sit
 in the middle of the north edge between the two return-buffer SRAMs, whose
 pins face south. The configuration front end lies at the band's west end and

@@ -3,7 +3,9 @@ Runs
 
 One line for each run that decided something. Slack is at the slow corner in
 ``func`` mode for setup and at the fast corner for hold, in ns, as the flow's
-own timing reports it after that stage (not sign-off). Overflow is the global
+own timing reports it after that stage, except where the stage is sign-off.
+``signoff.csv`` is written by the sign-off command's ``--record`` (``make
+signoff RECORD=1``) and holds the main figures of the last recorded runs. Overflow is the global
 router's count of gcell edges over their adjusted capacity. Each record
 gives the cause, the fix and the figures before and after.
 
@@ -82,3 +84,30 @@ gives the cause, the fix and the figures before and after.
      -
      -
      -
+   * - `wire estimates fitted, top margins <first-signoff.rst>`_
+     - both
+     - fill
+     - +0.225 and +0.348
+     - 0
+     - +0.100 and +0.104
+     -
+     - 0
+     - 1379.52 x 986.58 and 2819.52 x 2328.48 um
+   * - `first whole sign-off <first-signoff.rst>`_
+     - ldc_cam
+     - sign-off, PASS
+     - +0.324
+     - 0
+     - +0.104
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `first whole sign-off <first-signoff.rst>`_
+     - ldc_top
+     - sign-off, OPEN (mutants)
+     - +0.358
+     - 0
+     - +0.082
+     -
+     - 0
+     - 2819.52 x 2328.48 um
