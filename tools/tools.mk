@@ -14,3 +14,7 @@ PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
 # Equivalence of the routed netlist and the RTL, with the synthesis stages as hints
 EQUIVALENCE_WALL_S ?= 1800
 EQUIVALENCE = $(PYTHON) tools/equivalence.py --threads $(THREADS) --wall $(EQUIVALENCE_WALL_S)
+
+# Simulation: work folder, top, seed, then sources and plusargs
+SIMULATE_TOOL_FILES := tools/tools.mk tools/simulate.sh
+SIMULATE = bash $(CURDIR)/tools/simulate.sh
