@@ -1,16 +1,15 @@
 #!/usr/bin/env bash
-# Scan shift simulation of one level's routed netlist in Verilator
+# Scan shift simulation of one level's routed netlist
 set -uo pipefail
 
 : "${SCAN_TOP:?}" "${SCAN_NETLIST:?}" "${SCAN_OUT:?}" "${SCAN_LIBERTY:?}"
-: "${SCAN_CLOCKS:?}" "${SCAN_RESETS:?}"
+: "${SCAN_CLOCKS:?}" "${SCAN_RESETS:?}" "${SCAN_SIMULATE:?}"
 SCAN_BLOCKS=${SCAN_BLOCKS:-}
 SCAN_MODELS=${SCAN_MODELS:-}
 SCAN_MARK=${SCAN_MARK:-}
 SCAN_THREADS=${SCAN_THREADS:-4}
 SCAN_SEED=${SCAN_SEED:-1}
-SCAN_BUILD_TIMEOUT=${SCAN_BUILD_TIMEOUT:-1800}
-SCAN_RUN_TIMEOUT=${SCAN_RUN_TIMEOUT:-300}
+SCAN_RUN_TIMEOUT=${SCAN_RUN_TIMEOUT:-1800}
 here=$(cd "$(dirname "$0")" && pwd)
 start=$SECONDS
 
@@ -47,22 +46,14 @@ grep -E '^(error|FAIL)' "$SCAN_OUT/chains.log" | head -n 8
 [ $status -eq 0 ] || fail "chains not traced, see $SCAN_OUT/chains.log"
 summary=$(grep '^traced ' "$SCAN_OUT/chains.log") || fail "no chain summary in $SCAN_OUT/chains.log"
 
-# Build
-build_start=$SECONDS
-timeout "$SCAN_BUILD_TIMEOUT" verilator --binary --timing -j "$SCAN_THREADS" --threads 1 \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-    --x-assign unique --x-initial unique -DFUNCTIONAL \
-    --top-module scan_tb -I"$SCAN_OUT" -Mdir "$SCAN_OUT/obj" -o scan_sim \
-    "$SCAN_OUT/cells.v" "$here/clock_gate_cell.v" $SCAN_MODELS "${netlists[@]}" "$here/scan_tb.sv" \
-    > "$SCAN_OUT/build.log" 2>&1 || fail "build failed or timed out, see $SCAN_OUT/build.log"
-build_seconds=$((SECONDS - build_start))
-
-# Shift with the resets inactive, then from a functional reset
-results=()
+# Shift with the resets inactive, then from a functional reset. Each run
+# builds and simulates at once.
+sources=("$SCAN_OUT/cells.v" "$here/clock_gate_cell.v" $SCAN_MODELS "${netlists[@]}" "$here/scan_tb.sv")
 for run in shift shift_reset; do
-    plusargs=(+verilator+rand+reset+2 "+verilator+seed+$SCAN_SEED" "+seed=$SCAN_SEED")
+    plusargs=("+seed=$SCAN_SEED")
     [ $run = shift_reset ] && plusargs+=(+reset_first)
-    timeout "$SCAN_RUN_TIMEOUT" "$SCAN_OUT/obj/scan_sim" "${plusargs[@]}" > "$SCAN_OUT/$run.log" 2>&1
+    THREADS=$SCAN_THREADS SIMULATE_TIMEOUT=$SCAN_RUN_TIMEOUT $SCAN_SIMULATE "$SCAN_OUT/$run" scan_tb "$SCAN_SEED" \
+        -DFUNCTIONAL -I"$SCAN_OUT" "${sources[@]}" "${plusargs[@]}" > "$SCAN_OUT/$run.log" 2>&1
     status=$?
     grep -E 'differ|^(PASS|FAIL) ' "$SCAN_OUT/$run.log" | head -n 10
     [ $status -eq 0 ] || fail "$run exited with $status, see $SCAN_OUT/$run.log"
@@ -70,4 +61,4 @@ for run in shift shift_reset; do
 done
 
 echo "PASS  $SCAN_TOP scan shift: ${summary#traced $SCAN_TOP: }, resets inactive and from reset," \
-     "seed $SCAN_SEED (build $build_seconds s, total $((SECONDS - start)) s)"
+     "seed $SCAN_SEED ($((SECONDS - start)) s)"
