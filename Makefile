@@ -143,7 +143,7 @@ $(1)_CHECK_SPEF ?= $(BUILD)/$(1)/10_fill.spef
 $(1)_CHECK_DRC ?= $(BUILD)/$(1)/reports/9_route.drc.rpt
 $(1)_MODES ?= func shift
 
-.PHONY: $(1)-early $(1)-flow-check $(1)-eqcheck
+.PHONY: $(1)-early $(1)-flow-check $(1)-equivalence
 $(1)-early: $(BUILD)/$(1)/stamps/place
 	$(SIGNOFF) run -j $(THREADS) signoff/$(1).toml --early $$($(1)_PLACED_DEF)
 
@@ -162,7 +162,7 @@ $(1)-flow-check: $(BUILD)/$(1)/stamps/fill
 	done; \
 	exit $$$$status
 
-$(1)-eqcheck: $(BUILD)/$(1)/stamps/fill
+$(1)-equivalence: $(BUILD)/$(1)/stamps/fill
 	$(EQUIVALENCE) --tech $(TECH) --top $$($(1)_TOP) --rtl $$($(1)_RTL) --macros $$($(1)_MACROS) \
 	  --netlist $$($(1)_CHECK_NETLIST) --stages $(BUILD)/$(1)/synth/stages \
 	  --workdir $(BUILD)/$(1)/equivalence --clocks $$($(1)_CLOCKS) \

@@ -47,13 +47,13 @@ step ldc_cam-views make THREADS="$THREADS" ldc_cam-views ldc_cam-gds
 step ldc_cam-flow-check make THREADS="$THREADS" ldc_cam-flow-check
 step ldc_cam-check-floorplan make THREADS="$THREADS" ldc_cam-check-floorplan
 step ldc_cam-early make THREADS="$THREADS" ldc_cam-early
-step ldc_cam-eqcheck make THREADS="$THREADS" ldc_cam-eqcheck
+step ldc_cam-equivalence make THREADS="$THREADS" ldc_cam-equivalence
 
 step ldc_top-route make THREADS="$THREADS" ldc_top-route
 step ldc_top-flow-check make THREADS="$THREADS" ldc_top-flow-check
 step ldc_top-check-floorplan make THREADS="$THREADS" ldc_top-check-floorplan
 step ldc_top-early make THREADS="$THREADS" ldc_top-early
-step ldc_top-eqcheck make THREADS="$THREADS" ldc_top-eqcheck
+step ldc_top-equivalence make THREADS="$THREADS" ldc_top-equivalence
 
 echo
 if [ "$failed" -gt 0 ]; then
