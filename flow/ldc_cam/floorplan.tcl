@@ -59,33 +59,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 set area [expr {$cell_area + $scan_growth + $macro_area}]
 
 # Outline
-# The die has the aspect ratio of the settings and a core that holds the area
-# at the target utilization. The core is then rounded up to whole sites and
-# rows, and grown where the bank strips, the opening or the mesh buffer need more.
+# The die is fixed, so the stage only checks that its core lies on the site
+# and row grid and holds the bank strips, the opening and the mesh buffer.
 set margin_x $block(core_margin)
 set margin_y $row_height
-set ratio $block(aspect_ratio)
-set wanted_core [expr {$area / ($block(target_util) / 100.0)}]
-# The die height h solves (ratio h - 2 margin_x)(h - 2 margin_y) = wanted_core
-set linear [expr {$ratio * $margin_y + $margin_x}]
-set height [expr {($linear + sqrt($linear * $linear - $ratio * (4.0 * $margin_x * $margin_y - $wanted_core))) / $ratio}]
-set core_width [snap_up [expr {$ratio * $height - 2.0 * $margin_x}] $site_width]
-set core_height [snap_up [expr {$height - 2.0 * $margin_y}] $row_height]
+lassign $block(die_size) die_width die_height
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+if {abs($core_width - [snap $core_width $site_width]) > 1e-6 || abs($core_height - [snap $core_height $row_height]) > 1e-6} {
+  error "floorplan: the core of the fixed die, [format "%.3f x %.3f" $core_width $core_height] um, is off the site and row grid"
+}
 
 set least_width [snap_up [expr {2.0 * $bank_width + $block(min_opening) + $site_width}] $site_width]
-if {$core_width < $least_width} {
-  set core_width $least_width
-  set core_height [snap_up [expr {$wanted_core / $core_width}] $row_height]
-}
 set upper_offset [snap_up [expr {$bank_height + $block(channel_height)}] $row_height]
 set mesh_offset [snap_up [expr {$upper_offset + $bank_height + $block(mesh_gap)}] $row_height]
 set least_height [snap_up [expr {$mesh_offset + $mesh_height}] $row_height]
-if {$core_height < $least_height} {
-  set core_height $least_height
+if {$core_width < $least_width - 1e-6 || $core_height < $least_height - 1e-6} {
+  error "floorplan: the fixed core is smaller than the macros need ([format "%.2f x %.2f" $least_width $least_height] um)"
 }
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-
 initialize_floorplan -site $tech(site) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -199,10 +190,10 @@ if {$west_x_next > $opening_start || $opening_x_next > $east_start} {
 }
 place_group $east_names $east_start $pin_step $block(pin_layer) $die_top
 
-# Derived outline, for the run record
+# Outline, for the run record
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
-puts [format "FLOW floorplan area %.0f um2 (cells %.0f, scan swap %.0f, macros %.0f) at %.1f%% and %.2f:1" \
-  $area $cell_area $scan_growth $macro_area $block(target_util) $ratio]
+puts [format "FLOW floorplan area %.0f um2 (cells %.0f, scan swap %.0f, macros %.0f) for %.1f%% and %.2f:1" \
+  $area $cell_area $scan_growth $macro_area $block(target_util) $block(aspect_ratio)]
 puts [format "FLOW floorplan die %.2f x %.2f core %.2f x %.2f opening %.2f util %.1f%% with scan flops" \
   $die_width $die_height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $opening \
   [expr {100.0 * $area / $core_area}]]

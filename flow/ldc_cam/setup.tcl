@@ -6,9 +6,11 @@ set block(bank_master) RM_IHPSG13_1P_256x48_c2_bm_bist
 set block(mesh_master) RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Outline
-# The floorplan stage derives the die from the netlist's area (cells, the
-# growth of the scan swap and the macros) at the target utilization and
-# aspect ratio, so the outline follows the RTL.
+# The die is fixed at the outline derived from the frozen netlist at the
+# target utilization and aspect ratio (plan, Floorplan), so that a later
+# netlist or flow change cannot move the partition's pins under the top.
+# The floorplan stage and check report the utilization against the target.
+set block(die_size) {1379.52 986.58}
 set block(core_margin) 2.4
 set block(target_util) 62.0
 set block(aspect_ratio) 1.4

@@ -41,10 +41,9 @@ set retbuf_master [[lindex $retbuf_west 0] getMaster]
 set retbuf_width [microns [$retbuf_master getWidth]]
 set retbuf_height [microns [$retbuf_master getHeight]]
 
-# Band height
-# The band holds the top's own cells and the return buffer at the target
-# utilization. Flops count at the size of their scan twins, which the scan
-# stage swaps in next, and the band's core is rounded up to whole rows.
+# Band area
+# The band holds the top's own cells and the return buffer. Flops count at
+# the size of their scan twins, which the scan stage swaps in next.
 set own_area 0.0
 foreach inst [$db_block getInsts] {
   set master [$inst getMaster]
@@ -59,11 +58,17 @@ foreach inst [$db_block getInsts] {
 
 set channel $block(channel)
 lassign $block(core_margin) margin_x margin_y
-set die_width [expr {2 * $partition_width + 3 * $channel}]
+lassign $block(die_size) die_width die_height
+if {abs($die_width - (2 * $partition_width + 3 * $channel)) > 1e-6} {
+  error "floorplan: the fixed die is [format %.2f $die_width] um wide, and two partitions with three channels take [format %.2f [expr {2 * $partition_width + 3 * $channel}]]"
+}
 set band_width [expr {$die_width - 2 * $margin_x}]
 set band_bottom [expr {$margin_y + ceil((2 * $partition_height + 3 * $channel - $margin_y) / $row_height - 1e-6) * $row_height}]
-set band_rows [expr {int(ceil($own_area / ($block(target_util) / 100.0) / $band_width / $row_height - 1e-6))}]
-set die_height [expr {$band_bottom + $band_rows * $row_height + $margin_y}]
+set band_rows [expr {int(round(($die_height - $margin_y - $band_bottom) / $row_height))}]
+if {$band_rows < 1 || abs($band_bottom + $band_rows * $row_height + $margin_y - $die_height) > 1e-6} {
+  error "floorplan: the fixed die's band is not a whole number of rows"
+}
+
 initialize_floorplan -site $tech(site) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]

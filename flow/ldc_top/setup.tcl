@@ -16,6 +16,10 @@ set block(partition_pattern) u_cam*
 # netlist at the target utilization (floorplan.tcl). The core margin holds
 # the supply ring.
 set block(channel) 20.16
+# The die is fixed at the outline that this derivation gave for the frozen
+# netlist (plan, Floorplan): the floorplan stage checks the partitions and
+# channels against it and reports the band's utilization.
+set block(die_size) {2819.52 2328.48}
 set block(core_margin) {14.4 15.12}
 set block(target_util) 64.0
 set block(util_tolerance) 4.0
