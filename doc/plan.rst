@@ -49,6 +49,17 @@ inactive and ``A_DLY`` to 1.
 partitions without an override and passes the camera number on the tied input
 ``cam_id[1:0]``.
 
+The planned sizes are 27,000 cells a partition and 15,000 at the top, about
+123,000 over the chip. The first estimate gave the top 20,000 and the chip
+128,000. The frozen netlist has 26,820 cells a partition and 14,541 at the
+top after synthesis (121,821 over the chip), so the top's plan was corrected
+and the partition's kept. We read the difference as one of the estimate: the
+top keeps no pixel storage in flops, since the return buffer holds its beats
+in two SRAMs and each camera's fill FIFO sits in its partition, and the top
+has 3,316 registers (size check of the first whole sign-off). Nothing is
+added to reach the first estimate. The sign-off ceilings stay at 54,000 and
+40,000 cells.
+
 Clocks and resets
 -----------------
 
@@ -531,6 +542,15 @@ in the middle of the north edge between the two return-buffer SRAMs, whose
 pins face south. The configuration front end lies at the band's west end and
 the output slices at its east end. Every channel is 20.16 um wide, which
 keeps the partitions' origins on the site and Metal5 grids.
+
+Both outlines were derived once from the frozen netlist, as above, and are
+now fixed figures of the flow settings (die areas of 1,361,006.84 um2 and
+6,565,195.93 um2, which the sign-off limits hold). The floorplan stage no
+longer derives a die, so that an ECO or a flow change cannot move the
+partition's pins under the top. It stops when the fixed core leaves the site
+and row grid, when the banks and the opening no longer fit, or when the top's
+width is not two partitions and three channels. The floorplan checks still
+measure utilization, aspect ratio, channels and openings against the targets.
 
 Partition port budgets
    Every partition port is registered on both sides. The longest wire from a
