@@ -9,9 +9,13 @@ unset ::ldc_test_inputs_free
 set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 
-# Output hold
-# The top's tree meets the partitions' insertion delay at the slow corner, but
-# at the fast corner the partitions' registers clock up to 0.25 ns after the
-# top's own. Flat timing takes the port reference among all the registers, so
-# the core outputs are repaired for hold against 0.15 ns more than sign-off asks.
+# Boundary hold
+# The partitions are macros here, so the port reference is the mean clock
+# arrival of the top's own registers. In the whole chip it is the mean over
+# every register, and at the fast corner the partitions' registers clock
+# earlier than the top's (0.95 against 1.02 ns), which takes hold slack from
+# the port inputs and gives it to the outputs, or the reverse where a
+# partition is late. The core ports are therefore repaired for hold against
+# 0.15 ns more than sign-off asks, on both sides.
+set_input_delay {*}$core_outside -min -0.15 [concat $axi_inputs $pixel_inputs $core_scan_in [get_ports core_rst_n]]
 set_output_delay {*}$core_outside -min -0.15 [concat $axi_outputs $pixel_outputs $core_scan_out]

@@ -60,7 +60,11 @@ set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 # mode the ports reach only synchronizers, so their paths are bounded to one core_clk
 # period and have no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# The flow keeps the hold check, since the shift mode times the ports into the
+# synchronizers' reset pins and the bypassed registers.
+if {![info exists ::ldc_test_inputs_free]} {
+    set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+}
 # Each raw reset is also data for the other domain's view of it. The timer
 # counts a flop whose only path is a max delay from an unclocked port as
 # unconstrained, so each port is launched by its own clock; the crossing

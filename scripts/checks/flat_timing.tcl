@@ -72,11 +72,30 @@ if {[llength $unannotated]} {
 report_checks -path_delay max -group_path_count 3 -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
 
+# Boundary hold: every path from or to a top port keeps the flow's hold
+# margin, since the chip's port reference differs from the one the top was
+# repaired against
+set boundary_hold {}
+set boundary_path {}
+foreach path [concat [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1] \
+                     [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 1]] {
+  set slack [get_property $path slack]
+  if {$boundary_hold eq {} || $slack < $boundary_hold} {
+    set boundary_hold $slack
+    set boundary_path "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+  }
+}
+if {$boundary_hold eq {}} {
+  error "no constrained path from or to a port"
+}
+set hold_margin $block(hold_margin)
+puts [format "Boundary hold WNS %.3f ns (at least %.2f), %s" $boundary_hold $hold_margin $boundary_path]
+
 set mode [lindex [split [file tail $::env(CHECK_SDC)] .] 1]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set failed [expr {$setup < 0.0 || $hold < 0.0 || [llength $unannotated] > 0}]
-puts [format "%-5s flat %-5s %-4s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns, %d partitions, %d unannotated drivers with loads (%d in all)" \
+set failed [expr {$setup < 0.0 || $hold < 0.0 || $boundary_hold < $hold_margin || [llength $unannotated] > 0}]
+puts [format "%-5s flat %-5s %-4s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns, boundary hold WNS %.3f ns, %d partitions, %d unannotated drivers with loads (%d in all)" \
   [expr {$failed ? "FAIL" : "PASS"}] $mode $corner $setup [sta::total_negative_slack -max] \
-  $hold [sta::total_negative_slack -min] [llength $partitions] [llength $unannotated] $listed]
+  $hold [sta::total_negative_slack -min] $boundary_hold [llength $partitions] [llength $unannotated] $listed]
 exit $failed
