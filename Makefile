@@ -216,10 +216,11 @@ pictures:: $(BUILD)/ldc_cam/ldc_cam.png
 clean-ldc_cam:
 	rm -rf $(BUILD)/ldc_cam
 
-# Sign-off of both levels from the sources: RECORD=1 renews runs/signoff.csv
+# Sign-off of both levels from the sources: RECORD=1 renews runs/signoff.csv,
+# RELEASE=1 adds a release run of each level
 .PHONY: signoff
 signoff:
-	THREADS=$(THREADS) RECORD=$(or $(RECORD),0) bash scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(or $(RECORD),0) RELEASE=$(or $(RELEASE),0) bash scripts/signoff.sh
 
 # Landing checks, as CI runs them
 .PHONY: ci
@@ -229,3 +230,4 @@ ci:
 -include flow/ldc_top/top.mk
 -include scripts/dft/dft.mk
 -include scripts/checks/checks.mk
+-include flow/handoff.mk

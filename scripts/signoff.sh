@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
 RECORD=${RECORD:-0}
+RELEASE=${RELEASE:-0}
 LOGS=build/signoff/logs
 mkdir -p "$LOGS"
 passed=0
@@ -38,6 +39,13 @@ level() {
     grep -q '^SIGNOFF PASS ' "$LOGS/signoff-$name.log"
 }
 
+# The release bars on a level, after its whole run: nothing may be open
+release() {
+    local name=$1
+    signoff run "signoff/$name.toml" -j "$THREADS" --out "build/signoff/$name.release" --release || return 1
+    grep -q '^SIGNOFF PASS ' "$LOGS/release-$name.log"
+}
+
 # Layout of both levels to GDS, and the pictures
 step build-ldc_cam make THREADS="$THREADS" ldc_cam
 step build-ldc_top make THREADS="$THREADS" ldc_top ldc_top-gds
@@ -59,13 +67,24 @@ step ldc_cam-check-floorplan make THREADS="$THREADS" ldc_cam-check-floorplan
 step ldc_top-check-floorplan make THREADS="$THREADS" ldc_top-check-floorplan
 step ldc_top-check-tm2 make THREADS="$THREADS" ldc_top-check-tm2
 
+# Release runs, with RELEASE=1
+if [ "$RELEASE" = 1 ]; then
+    step release-ldc_cam release ldc_cam
+    step release-ldc_top release ldc_top
+fi
+
 # Verdicts and the first lines of each result, for the run record
 {
     for name in ldc_cam ldc_top; do
         grep -E '^(PASS|FAIL|OPEN|SIGNOFF) ' "$LOGS/signoff-$name.log" || echo "signoff-$name: no verdict"
     done
+    if [ "$RELEASE" = 1 ]; then
+        for name in ldc_cam ldc_top; do
+            grep -E '^SIGNOFF ' "$LOGS/release-$name.log" | sed 's/^/release: /' || echo "release-$name: no verdict"
+        done
+    fi
     for log in "$LOGS"/*.log; do
-        case $log in *signoff-*|*build-*|*pictures*) continue ;; esac
+        case $log in *signoff-*|*release-*|*build-*|*pictures*) continue ;; esac
         grep -hE '^(PASS|FAIL|OPEN|check_tm2|RESULT) ' "$log" | head -n 12
     done
 } > build/signoff/summary.txt
