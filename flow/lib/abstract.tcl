@@ -29,6 +29,22 @@ if {[llength $straps] == 0} {
   error "abstract: no supply straps on $layer"
 }
 
+# The written obstructions are merged shapes cut into rectangles, some of
+# them slivers beside a wide piece. The router spaces a wire from a sliver
+# by the sliver's own width, and the deck then finds it too close to the wide
+# metal (M5.e at the top). Every obstruction on the routing layers below the
+# supply pin layer is therefore spaced as metal of the widest row of the
+# layers' spacing tables.
+set rule_width 10.0
+set ruled_layers {}
+foreach tech_layer [[ord::get_db_tech] getLayers] {
+  if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getName] ne $layer} {
+    lappend ruled_layers [$tech_layer getName]
+  } elseif {[$tech_layer getName] eq $layer} {
+    break
+  }
+}
+
 set in [open $lef.tmp]
 set lines [split [read $in] \n]
 close $in
@@ -36,6 +52,7 @@ set out {}
 set in_obs 0
 set on_layer 0
 set replaced 0
+set ruled 0
 foreach line $lines {
   set words [string map {";" ""} [string trim $line]]
   if {$words eq "OBS"} {
@@ -45,6 +62,11 @@ foreach line $lines {
     if {$on_layer} {
       lappend out $line {*}[lsort -unique $straps]
       incr replaced
+      continue
+    }
+    if {[lindex $words 1] in $ruled_layers && [llength $words] == 2} {
+      lappend out "    LAYER [lindex $words 1] DESIGNRULEWIDTH $rule_width ;"
+      incr ruled
       continue
     }
   } elseif {$in_obs && $words eq "END"} {
@@ -62,4 +84,4 @@ set file [open $lef.tmp w]
 puts -nonewline $file [join $out \n]
 close $file
 file rename -force $lef.tmp $lef
-puts "FLOW views abstract: [llength [lsort -unique $straps]] straps stand for the obstruction on $layer"
+puts "FLOW views abstract: [llength [lsort -unique $straps]] straps stand for the obstruction on $layer, $ruled obstruction layers spaced at width $rule_width ([join $ruled_layers {, }])"
