@@ -49,59 +49,73 @@ change gave a new placement and tree of the top, and with them another such
 remainder. The layout from before the halo change was not rebuilt, so the
 slice's placement and tree latency there were not compared path by path.
 
-The fix repairs the core inputs (AXI, pixel, core scan inputs and
+The first fix repaired the core inputs (AXI, pixel, core scan inputs and
 ``core_rst_n``) against 0.15 ns more hold than sign-off asks, as the outputs
-already were. A first route with that change met the pixel inputs but
-failed flat timing in shift mode: ``core_rst_n`` into the core reset
-synchronizer missed removal by 0.089 ns (fast) and 0.053 ns (slow). The
-functional constraints make the reset ports false paths for hold, since in
-that mode they reach only synchronizers, and the flow had inherited that. The
-shift mode times them, so the flow now keeps their hold check. The flat check
-now also holds every path from or to a top port to the flow's hold margin.
+already were. That route met the pixel inputs but failed flat timing in shift
+mode: ``core_rst_n`` into the core reset synchronizer missed removal by
+0.089 ns (fast) and 0.053 ns (slow). The functional constraints make the
+reset ports false paths for hold, since in that mode they reach only
+synchronizers, and the flow had inherited that. The shift mode times them, so
+the flow now keeps their hold check.
 
-Flat timing before and after, worst of all paths and of the port paths
-(``make flat-timing``, THREADS=8):
+The route after that passed flat timing, but the margin check failed: the
+extraction read 0.353 ns under the placement's setup estimate, against a
+margin of 0.30 ns. The worst extracted path ran from ``pix0_ready`` into its
+output slice, through the hold repair's delay cell (0.364 ns) on the ready's
+trunk, which placement cannot foresee. Each ready fans out to a whole slice,
+so its hold delay is also setup delay on a path with 35% of the period
+inside. The same run's top sign-off failed DRC once (M5.e, below). With a
+placement margin of 0.40 ns the next route read a gap of 0.401 ns and flat
+setup of +0.038 ns, so the extra input hold was too much. On that route the
+top's registers clocked 0.017 ns before the chip's mean at the fast corner,
+where the first layout had them 0.057 ns after it. The inputs now get 0.08 ns
+of extra hold, which covers that spread, and the outputs keep 0.15 ns.
+
+Flat timing at each step, worst of all paths and of the port paths
+(``make flat-timing`` and ``make margin-check``, THREADS=8):
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - mode
-     - setup, slow
-     - hold, fast
-     - boundary hold, fast
+   * - route
+     - flat setup, slow (func)
+     - boundary hold, fast (func / shift)
+     - placement gap (margin)
    * - first whole sign-off
-     - func
      - +0.306
-     - +0.018
-     - +0.018, FAIL
-   * - first whole sign-off
-     - shift
-     - +15.109
-     - +0.018
-     - +0.018, FAIL
-   * - inputs repaired
-     - func
+     - +0.018 / +0.018, FAIL
+     - -0.137 (0.30)
+   * - inputs at 0.15 ns
      - +0.184
-     - +0.100
-     - +0.112
-   * - inputs repaired
-     - shift
-     - +15.012
-     - -0.089, FAIL
-     - -0.089, FAIL
-   * - inputs and reset repaired
-     - func
+     - +0.112 / -0.089, FAIL
+     -
+   * - inputs at 0.15 ns, reset timed
      - +0.136
-     - +0.100
-     - +0.118
-   * - inputs and reset repaired
-     - shift
-     - +14.848
-     - +0.100
-     - +0.106
+     - +0.118 / +0.106
+     - -0.353 (0.30), FAIL
+   * - the same, placement margin 0.40 ns
+     - +0.038
+     - +0.129 / +0.110
+     - -0.401 (0.40), FAIL
+   * - inputs at 0.08 ns
+     - +0.303
+     - +0.123 / +0.104
+     - -0.235 (0.40)
 
-The router reported no violations on either route. The worst boundary
-hold is now ``scan_in[7]`` in func and ``cfg_rst_n`` in shift, both on
-``cfg_clk``, whose registers are all in the top, so that reference does not
-move.
+The worst boundary hold is now ``scan_in[7]`` in func and ``cfg_rst_n`` in
+shift, both on ``cfg_clk``, whose registers are all in the top, so their
+reference does not move. The core inputs hold +0.23 to +0.26 ns on the
+route with 0.15 ns, which the probe session measured directly.
+
+Partition obstructions and M5.e
+-------------------------------
+
+The top's sign-off DRC on the route with the reset timed found one M5.e
+marker (0.22 um where 0.24 um is needed beside wide metal) at (37.21,
+1426.09), 17.16 um inside ``u_cam0``. A top net ran on Metal5 beside the
+partition's obstruction there. The abstract writes each merged obstruction as
+rectangles, and the one next to the wire was a 0.06 um sliver of a 3.22 um
+wide shape, so the router kept the 0.21 um of narrow metal. The abstract now
+gives every obstruction on Metal1 to Metal5 a design-rule width of 10 um, the
+widest row of those layers' spacing tables, so the router keeps the wide
+spacing from all of them.

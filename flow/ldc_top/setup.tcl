@@ -70,7 +70,11 @@ set block(grt_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # the top's slack further ahead of the extraction than the partition's. The
 # global route then read 0.39 ns worse than the tree on the partitions' long
 # output nets, so the tree stage repairs with the same margin to reach it.
-set block(setup_margin,place) 0.30
+# The ports' hold repair against the chip's reference puts delay on the
+# pixel ready inputs, which placement cannot foresee. With 0.15 ns of extra
+# input hold the extraction read 0.353 and 0.401 ns under the placement's
+# estimate, and 0.235 ns with the 0.08 ns now used, so placement keeps 0.40 ns.
+set block(setup_margin,place) 0.40
 set block(setup_margin,cts) 0.30
 
 # Power grid
