@@ -35,10 +35,12 @@ $(1)-rc-correlation: $(CHECKS_OUT)/$(1)/stamps/rcx
 	  --def $$($(1)_CHECK_DEF) --spef $$($(1)_CHECK_RCX) --min-length $(RC_MIN_LENGTH) --min-nets $(RC_MIN_NETS)
 
 # A new fit of the level's wire R and C and placement estimate, from this
-# extraction; it is adopted by committing it, and the level is then rebuilt
+# extraction and those of earlier routes (RCFIT_ROUTES, pairs of
+# "--def FILE --spef FILE"); it is adopted by committing it, and the level
+# is then rebuilt
 $(1)-rcfit: $(CHECKS_OUT)/$(1)/stamps/rcx
-	$(PYTHON) flow/lib/rcfit.py --def $$($(1)_CHECK_DEF) --spef $$($(1)_CHECK_RCX) --tech $$($(1)_CHECK_TECH) \
-	  --output flow/$(1)/rc_fit.tcl
+	$(PYTHON) flow/lib/rcfit.py --def $$($(1)_CHECK_DEF) --spef $$($(1)_CHECK_RCX) $$(RCFIT_ROUTES) \
+	  --tech $$($(1)_CHECK_TECH) --output flow/$(1)/rc_fit.tcl
 
 # Setup slack at the slow corner in the functional mode: the placement and
 # clock tree stages on their own estimates, the final layout on the extraction
