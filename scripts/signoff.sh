@@ -67,6 +67,12 @@ step ldc_cam-check-floorplan make THREADS="$THREADS" ldc_cam-check-floorplan
 step ldc_top-check-floorplan make THREADS="$THREADS" ldc_top-check-floorplan
 step ldc_top-check-tm2 make THREADS="$THREADS" ldc_top-check-tm2
 
+# Hand-off views, read back, and the generated tables in doc/ named after
+# the commit
+step handoff make THREADS="$THREADS" handoff
+step handoff-check make THREADS="$THREADS" handoff-check
+step doc-tables make THREADS="$THREADS" doc-tables RUN="$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+
 # Release runs, with RELEASE=1
 if [ "$RELEASE" = 1 ]; then
     step release-ldc_cam release ldc_cam
@@ -84,7 +90,7 @@ fi
         done
     fi
     for log in "$LOGS"/*.log; do
-        case $log in *signoff-*|*release-*|*build-*|*pictures*) continue ;; esac
+        case $log in *signoff-*|*release-*|*build-*|*pictures*|*doc-tables*) continue ;; esac
         grep -hE '^(PASS|FAIL|OPEN|check_tm2|RESULT) ' "$log" | head -n 12
     done
 } > build/signoff/summary.txt

@@ -1,0 +1,120 @@
+# Hand-off views of both levels and the generated tables in doc/, included
+# at the end of the Makefile
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := ldc_cam ldc_top
+
+# LEF and Liberty of the top, made as the partition's are
+$(eval $(call block_views,ldc_top))
+
+# Final netlist with supply connections, and a name for the OpenRCX
+# extraction that gives the SPEF: $(call supply_netlist,BLOCK)
+define supply_netlist
+$(BUILD)/$(1)/stamps/views-supply: $(BUILD)/$(1)/stamps/fill flow/lib/supply_netlist.tcl $$($(1)_COMMON) \
+    $$(call missing,$(BUILD)/$(1)/views/$(1).supply.v)
+	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --outputs $(BUILD)/$(1)/views/$(1).supply.v \
+	  --log $(BUILD)/$(1)/logs/views-supply.log -- \
+	  env $$($(1)_ENV) $(LAYOUT) flow/lib/supply_netlist.tcl
+	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/views-supply.log || true
+
+.PHONY: $(1)-supply-netlist $(1)-extract
+$(1)-supply-netlist: $(BUILD)/$(1)/stamps/views-supply
+$(1)-extract: $(CHECKS_OUT)/$(1)/stamps/rcx
+endef
+
+# One folder a level, with the files named as the chip team gets them
+# (SOURCE=NAME). The slow and fast SPEF are both the nominal OpenRCX
+# extraction, an open item of the integration notes.
+define block_handoff
+$(1)_HANDOFF_FILES := \
+  $(BUILD)/$(1)/final/$(1).gds=$(1).gds \
+  $(BUILD)/$(1)/views/$(1).lef=$(1).lef \
+  $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1).$(corner).lib=$(1).$(corner).lib) \
+  $(BUILD)/$(1)/final/$(1).v=$(1).v \
+  $(BUILD)/$(1)/views/$(1).supply.v=$(1).supply.v \
+  $(foreach corner,slow fast,$$($(1)_RCX_SPEF)=$(1).$(corner).spef) \
+  $(foreach mode,func shift,constraints/$(1).$(mode).sdc=$(1).$(mode).sdc)
+$(1)_HANDOFF_SOURCES := $$(sort $$(foreach file,$$($(1)_HANDOFF_FILES),$$(firstword $$(subst =, ,$$(file)))))
+$(1)_HANDOFF_NAMES := $$(foreach file,$$($(1)_HANDOFF_FILES),$$(lastword $$(subst =, ,$$(file)))) SHA256SUMS
+
+$(HANDOFF)/stamps/$(1): $(BUILD)/$(1)/stamps/gds $(addprefix $(BUILD)/$(1)/stamps/views-,lef slow typ fast supply) \
+    $(CHECKS_OUT)/$(1)/stamps/rcx constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+    flow/lib/handoff.py flow/lib/stamp.py $$(call missing,$$(addprefix $(HANDOFF)/$(1)/,$$($(1)_HANDOFF_NAMES)))
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ --inputs flow/lib/handoff.py $$($(1)_HANDOFF_SOURCES) \
+	  --outputs $$(addprefix $(HANDOFF)/$(1)/,$$($(1)_HANDOFF_NAMES)) -- \
+	  $(PYTHON) flow/lib/handoff.py --dir $(HANDOFF)/$(1) $$($(1)_HANDOFF_FILES)
+
+.PHONY: $(1)-handoff
+$(1)-handoff: $(HANDOFF)/stamps/$(1)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call supply_netlist,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call block_handoff,$(level))))
+
+# Technology set-up: the kit's, the top's kit set-up with its own fit, and
+# the top's with its macro folder
+HANDOFF_TECH_FILES := $(TECH)=sg13g2.tcl $(TOP_KIT_TECH)=sg13g2_top.tcl $(TOP_TECH)=ldc_top.tcl
+
+$(HANDOFF)/stamps/tech: $(BUILD)/tech/stamp $(BUILD)/tech/top-stamp $(TOP_TECH) flow/lib/handoff.py flow/lib/stamp.py \
+    $(call missing,$(addprefix $(HANDOFF)/tech/,sg13g2.tcl sg13g2_top.tcl ldc_top.tcl SHA256SUMS))
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --inputs flow/lib/handoff.py $(TECH) $(TOP_KIT_TECH) $(TOP_TECH) \
+	  --outputs $(addprefix $(HANDOFF)/tech/,sg13g2.tcl sg13g2_top.tcl ldc_top.tcl SHA256SUMS) -- \
+	  $(PYTHON) flow/lib/handoff.py --dir $(HANDOFF)/tech $(HANDOFF_TECH_FILES)
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF)/stamps/,$(HANDOFF_LEVELS) tech)
+
+# Every view read back: LEF, Liberty, netlist, SPEF and SDC in OpenROAD,
+# then the sums, the models' corners, the supply netlist and the GDS in
+# KLayout's Python. HANDOFF_CHECK_DIR names another hand-off folder to try
+# it on.
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+HANDOFF_CHECK_PARTS := views func shift
+HANDOFF_CHECK_LOGS := $(BUILD)/checks/handoff
+
+.PHONY: handoff-check
+handoff-check: $(if $(filter $(HANDOFF),$(HANDOFF_CHECK_DIR)),handoff)
+	@mkdir -p $(HANDOFF_CHECK_LOGS)
+	@passed=0; failed=0; \
+	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
+	for level in $(HANDOFF_LEVELS); do \
+	  tech=$(abspath $(TECH)); [ $$level = ldc_top ] && tech=$(abspath $(TOP_KIT_TECH)); \
+	  for part in $(HANDOFF_CHECK_PARTS); do \
+	    log=$(HANDOFF_CHECK_LOGS)/$$level.$$part.log; \
+	    env TECH_SETUP=$$tech CHECK_BLOCK_DIR=$(abspath flow)/$$level CHECK_LEVEL=$$level CHECK_PART=$$part \
+	      CHECK_HANDOFF=$(abspath $(HANDOFF_CHECK_DIR)) \
+	      $(OPENROAD_RUN) scripts/check_handoff.tcl > $$log 2>&1; \
+	    result=$$?; \
+	    grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL  handoff $$level $$part: no result, see $$log"; result=1; }; \
+	    count $$result; \
+	  done; \
+	  $(KLAYOUT_PYTHON) scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR)/$$level --level $$level \
+	    --tech $$tech --setup flow/$$level/setup.tcl; \
+	  count $$?; \
+	done; \
+	$(KLAYOUT_PYTHON) scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR)/tech; \
+	count $$?; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Tables in doc/ from the layout, the settings and the checks of one run,
+# which RUN names in each table's caption. A failing check does not stop
+# them: its verdict is printed in the table.
+RUN ?= $(shell git describe --always --dirty 2>/dev/null)
+
+.PHONY: doc-tables
+doc-tables: $(BUILD)/ldc_top/stamps/fill $(foreach level,$(CHECKS_LEVELS),$(CHECKS_OUT)/$(level)/stamps/rcx)
+	$(PYTHON) scripts/pin_order.py --def $(BUILD)/ldc_top/final/ldc_top.def --run "$(RUN)" --output doc/pin_order.rst
+	@$(foreach level,$(CHECKS_LEVELS), \
+	  $(MAKE) --no-print-directory -s $(level)-margin-check || true; \
+	  $(PYTHON) scripts/checks/rc_correlation.py --level $(level) --tech $($(level)_CHECK_TECH) \
+	    --def $($(level)_CHECK_DEF) --spef $($(level)_CHECK_RCX) --min-length $(RC_MIN_LENGTH) \
+	    --min-nets $(RC_MIN_NETS) > $(CHECKS_OUT)/$(level)/rc_correlation.log; \
+	  tail -n 1 $(CHECKS_OUT)/$(level)/rc_correlation.log; \
+	  $(PYTHON) scripts/checks/margin_check.py --level $(level) --extracted $(CHECKS_OUT)/$(level)/slack.10_fill.log \
+	    $(CHECKS_OUT)/$(level)/slack.6_place.log $(CHECKS_OUT)/$(level)/slack.7_cts.log \
+	    > $(CHECKS_OUT)/$(level)/margin_check.log;) true
+	$(PYTHON) scripts/flow_tables.py --run "$(RUN)" --checks $(CHECKS_OUT) --output-dir doc \
+	  $(foreach level,$(CHECKS_LEVELS),$(level)=$($(level)_CHECK_TECH))
