@@ -45,6 +45,13 @@ SRAMs sit behind the wrappers ``sram_256x48``, ``sram_256x32`` and
 synchronizers behind ``sync_2ff``. Each wrapper ties the macro's BIST inputs
 inactive and ``A_DLY`` to 1.
 
+Every SRAM access is a read or a write. A write keeps ``A_REN`` low, so it
+never reads through, and a macro's read data stays put until its next read.
+The return buffer relies on that while it holds an odd beat. The bench
+simulates the SRAMs with models of our own (``tb/sram_models.sv``), which
+behave as the kit's functional models and fail a run on a write that reads
+through or on an enabled BIST port.
+
 ``LANES`` (1 to 4, default 2) is the only parameter. The top instantiates the
 partitions without an override and passes the camera number on the tied input
 ``cam_id[1:0]``.

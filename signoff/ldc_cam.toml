@@ -14,15 +14,20 @@ sdc = ["constraints/ldc_cam.func.sdc"]
 name = "shift"
 sdc = ["constraints/ldc_cam.shift.sdc"]
 
+# The SRAMs simulate on the project's models, which fail a write that reads
+# through (plan, Levels and units)
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # The return buffer of the top, which the top-level bench around the partition holds
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # Scan chains are stitched in layout
 [[inserted]]

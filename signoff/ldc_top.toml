@@ -18,14 +18,19 @@ sdc = ["constraints/ldc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ldc_top.shift.sdc"]
 
+# The SRAMs simulate on the project's models, which fail a write that reads
+# through (plan, Levels and units)
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # The camera partition, hardened once
 [[macro]]
