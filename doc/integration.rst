@@ -7,12 +7,201 @@ the demosaic block that takes its pixel streams.
 Hand-off views
 --------------
 
-``make ldc_cam ldc_top-route`` builds both levels from this checkout. The
-partition's views are written to ``build/ldc_cam/views`` (LEF and one
-Liberty model a corner, each written in a session with only that corner
-loaded), its GDS to ``build/ldc_cam/final``. The top's DEF, netlist and GDS
-are in ``build/ldc_top/final``, and its SDC by mode in ``constraints/``. The
-top is not signed off yet (see the README).
+``make handoff`` builds both levels where an input changed and copies their
+views into ``build/handoff``, one folder for each of ``ldc_cam`` and
+``ldc_top`` and one, ``tech``, for the flow's technology set-up. Each folder
+holds a ``SHA256SUMS`` of its files. The views come from the level's own
+stages and from the extraction of the project's checks, each under a content
+stamp, so a second call rebuilds and copies nothing unless an input changed.
+``make BLOCK-handoff`` does one level, and ``make signoff`` runs it. Nothing
+in ``build/handoff`` is committed. Both levels are signed off (see the
+README).
+
+In the table BLOCK stands for ``ldc_cam`` or ``ldc_top``. The target is the
+one that writes the view into the level's build folder, from where
+``make handoff`` copies it. Slow is the kit's 1.08 V and 125 C, typical
+1.20 V and 25 C, and fast 1.32 V and -40 C (the SRAMs' fast views are at
+-55 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 32
+
+   * - view
+     - file
+     - target
+     - corners
+     - estimated or left out
+   * - layout
+     - ``BLOCK.gds``
+     - ``BLOCK-gds``
+     -
+     - Nothing. The kit's cell and SRAM layouts are merged in, and the
+       top's layout holds the partition's four times.
+   * - abstract
+     - ``BLOCK.lef``
+     - ``BLOCK-views``
+     -
+     - The obstructions are the layout tool's merged shapes, which cover
+       77% to 98% of the block on each routing layer below the supply pins.
+       The supply pin layer (TopMetal1 in the partition, TopMetal2 at the top)
+       carries the straps themselves. The antenna values of the signal pins
+       come from the layout tool and were not checked by us.
+   * - timing model
+     - ``BLOCK.slow.lib``, ``BLOCK.typ.lib``, ``BLOCK.fast.lib``
+     - ``BLOCK-views``
+     - one a corner, each written in a session with only that corner loaded
+     - Wire delays come from the flow's own extraction, with the same R and
+       C at every corner. The models carry no power. In the top's model the
+       partitions are their own models.
+   * - netlist
+     - ``BLOCK.v``
+     - ``BLOCK-fill``
+     -
+     - Nothing. Fill cells are included.
+   * - netlist with supplies
+     - ``BLOCK.supply.v``
+     - ``BLOCK-supply-netlist``
+     -
+     - Nothing. The supply pins of every cell, SRAM and partition are on the
+       ports ``VDD`` and ``VSS``.
+   * - parasitics
+     - ``BLOCK.slow.spef``, ``BLOCK.fast.spef``
+     - ``BLOCK-extract``
+     - slow and fast, the same file
+     - R and C are nominal at both corners (see Extraction).
+   * - constraints
+     - ``BLOCK.func.sdc``, ``BLOCK.shift.sdc``
+     - none, copied from ``constraints/``
+     - both, as sign-off reads them
+     - The partition's budget of 2.0 ns outside each port rests on the
+       plan's estimate of a buffered TopMetal1 run (plan, Partition port
+       budgets).
+   * - technology set-up
+     - ``tech/sg13g2.tcl``, ``tech/sg13g2_top.tcl``, ``tech/ldc_top.tcl``
+     - ``tech``, and ``ldc_top-synth`` for the top's
+     -
+     - The wire R and C of the estimates and the stage margins (Wire R and C
+       of the estimates, Setup and hold margins).
+
+The timing models are written from the level's flow constraints with every
+``set_driving_cell`` line taken out, since the timer would count the driver
+into every arc. The SDC files that are handed off keep those lines. Both
+modes of both levels source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+which sets each port's budget against the mean clock arrival of the level's
+own registers. A flow without that file must define the procedure or replace
+the budgets. The procedure measures the tree only when ``::clock_tree_built``
+is 1 as the SDC is read. Without it the budgets start at the clock edge, and
+the partition's inputs then missed hold by up to 0.903 ns in our read-back.
+
+Extraction
+~~~~~~~~~~
+
+The SPEF files are the OpenRCX extraction of the final DEF with the kit's
+rules, which ``make BLOCK-extract`` runs in OpenROAD. We chose it over the
+extraction that the flow writes at its fill stage because the project's own
+checks read it: the flat timing of the top, the RC correlation and the fits
+of the wire estimates (Wire R and C of the estimates). It can also be
+repeated with OpenROAD alone. The timing models, however, are written on the
+flow's own extraction, which is a little more pessimistic. On run
+``c15cf60`` the two compared as follows, setup in the functional mode at the
+slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ldc_cam``
+     - ``ldc_top``
+   * - median C, flow's / OpenRCX, nets over 20 fF
+     - 1.005
+     - 1.012
+   * - median C, flow's / OpenRCX, every net
+     - 1.066
+     - 1.062
+   * - median R, flow's / OpenRCX
+     - 0.995
+     - 0.995
+   * - setup WNS on the flow's extraction
+     - 0.226 ns
+     - 0.118 ns
+   * - setup WNS on the OpenRCX extraction
+     - 0.306 ns
+     - 0.137 ns
+
+The slow and fast SPEF are the same nominal extraction, and so are the wires
+of the timing models, so wire R and C do not follow the corner in any view,
+and only the cells do. The kit also ships OpenRCX rules for minimum and
+maximum wires (``ihp-sg13g2.min.magic.rules`` and ``max``), which its own
+flow set-up leaves unused. We have not compared them with the nominal rules,
+so the corner SPEF files are an open item. The sign-off command scales C by
+0.88 and 1.12 at its fast and slow corners.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads every view as another team would, with the
+kit's files and the handed-off partition views only. It prints one line for
+each item and ends with ``N passed, N failed``. In OpenROAD, one session
+reads the abstract and the three timing models and compares their signal
+pins. One session for each mode links the netlist, reads both SPEF files,
+fails on a driver with loads but no parasitics, reads the mode's SDC and
+fails on any warning. The top links against the partition's handed-off LEF
+and models. The slack that these sessions print is for information only.
+Then, in KLayout's Python, the check compares every file with
+``SHA256SUMS``, tests that clock-to-output falls from the slow to the fast
+model and that each model's nominal voltage and temperature are its kit
+corner's, compares the supply netlist with the plain one instance by
+instance and finds every supply pin on ``VDD`` or ``VSS``, and reads the GDS
+for a single top cell of the LEF's size with no empty placed master.
+``HANDOFF_CHECK_DIR`` names another folder to try it on.
+
+In the release run (commit ``513ae84``) it passed 9 of 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``ldc_cam``
+     - ``ldc_top``
+   * - abstract
+     - 1379.52 x 986.58 um, 233 signal pins
+     - 2819.52 x 2328.48 um, 467 signal pins
+   * - clock-to-output median, slow / typ / fast
+     - 1.832 / 1.175 / 0.797 ns
+     - 3.049 / 1.989 / 1.385 ns
+   * - instances, supply pins connected
+     - 73,386, 146,777
+     - 46,364, 92,730
+   * - setup WNS slow / hold WNS fast, func
+     - 0.306 / 0.100 ns
+     - 0.121 / 0.098 ns
+   * - setup WNS slow / hold WNS fast, shift
+     - 12.992 / 0.100 ns
+     - 15.047 / 0.098 ns
+
+The top's figures are taken with the partitions as their models and differ
+from the flat timing of the project's checks. On a copy of the hand-off with
+faults put in, the check failed 6 of 9: a fast model that carried the slow
+delays (clock-to-output 1.832 ns in both), a LEF without the pin
+``pix3_eot``, an SPEF cut short (a syntax error in both modes), a filler's
+VDD pin tied to VSS in the supply netlist, and a changed technology set-up
+against its sum.
+
+Generated tables
+~~~~~~~~~~~~~~~~
+
+``make doc-tables RUN=NAME`` writes four pages from a build, with the run's
+name in every table's caption: Pixel pin order from the top's final DEF, and
+Wire R and C of the estimates, Setup and hold margins and Cell lists from the
+technology set-up, the levels' settings and the logs of ``rc-correlation``
+and ``margin-check``, which it runs. ``RUN`` defaults to ``git describe``. A
+failing check does not stop the tables, and its verdict is printed in them.
+The reasons for the margins are kept in ``scripts/flow_tables.toml``, each
+with the value that it explains, so the generator stops when a margin
+changes and its reason does not. The reasons for removed cells are those of
+``flow/lib/techgen.py``. The pages in ``doc/`` were written by the release
+run, commit ``513ae84``, in which both checks passed.
 
 Pixel interface
 ---------------
@@ -22,10 +211,11 @@ Each camera's stream leaves a flop of the top's output slice, and
 period outside, and we use the rest inside (about 2.25 ns at the slow corner).
 The pins are on the east edge, camera 0 northmost. From north to south each
 camera's group is ``pixN_valid``, ``pixN_ready``, ``pixN_sof``, ``pixN_eot``,
-then ``pixN_data[0]`` to ``pixN_data[23]``. ``pixN_data[11:0]`` is the left
-pixel of a horizontal pair and ``[23:12]`` the right one. The output is still a
-Bayer mosaic in the camera's CFA phase, so the demosaic block uses the same
-phase register value that the host wrote to MODE.
+then ``pixN_data[0]`` to ``pixN_data[23]``, and Pixel pin order gives every
+pin's layer and position as placed. ``pixN_data[11:0]`` is the left pixel of
+a horizontal pair and ``[23:12]`` the right one. The output is still a Bayer
+mosaic in the camera's CFA phase, so the demosaic block uses the same phase
+register value that the host wrote to MODE.
 
 A frame leaves in tiles of 16 rows by 16k columns, not in raster order
 (interface page, Frames and output). The demosaic side either buffers 16

@@ -59,7 +59,8 @@ partitions without an override and passes the camera number on the tied input
 The planned sizes are 27,000 cells a partition and 15,000 at the top, about
 123,000 over the chip. The first estimate gave the top 20,000 and the chip
 128,000. The frozen netlist has 26,820 cells a partition and 14,541 at the
-top after synthesis (121,821 over the chip), so the top's plan was corrected
+top after synthesis (121,821 over the chip; 14,467 at the top in the
+release run, whose flow constraints changed), so the top's plan was corrected
 and the partition's kept. We read the difference as one of the estimate: the
 top keeps no pixel storage in flops, since the return buffer holds its beats
 in two SRAMs and each camera's fill FIFO sits in its partition, and the top
