@@ -111,3 +111,39 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `top, inputs at 0.15 ns and reset timed <boundary-hold.rst>`_
+     - ldc_top
+     - flat timing
+     - +0.136
+     - 0
+     - +0.106 (port paths, flat)
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `top, inputs at 0.08 ns <boundary-hold.rst>`_
+     - ldc_top
+     - flat timing
+     - +0.303
+     - 0
+     - +0.104 (port paths, flat)
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `release 1.0 <release-1.0.rst>`_
+     - ldc_cam
+     - sign-off and release, PASS
+     - +0.324
+     - 0
+     - +0.104
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.0 <release-1.0.rst>`_
+     - ldc_top
+     - sign-off and release, PASS
+     - +0.121
+     - 0
+     - +0.088
+     -
+     - 0
+     - 2819.52 x 2328.48 um
