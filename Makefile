@@ -86,9 +86,29 @@ $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/stamps/$(4) $(5) $$(addprefix flow/$(1)
 $(1)-$(2): $(BUILD)/$(1)/stamps/$(2)
 endef
 
+# Extraction of a routed block at the slow, typical and fast RC corners:
+# $(call block_extract,BLOCK)
+define block_extract
+$(1)_SPEF_PREFIX := $(BUILD)/$(1)/rcx/$(1)
+
+$(BUILD)/$(1)/stamps/rcx: $(BUILD)/$(1)/stamps/fill flow/lib/extract.tcl flow/$(1)/setup.tcl $(TECH) flow/lib/stamp.py \
+    $$(call missing,$$(foreach corner,slow typ fast,$(BUILD)/$(1)/rcx/$(1).$$(corner).spef))
+	@mkdir -p $(BUILD)/$(1)/rcx
+	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) $(BUILD)/$(1)/final/$(1).def \
+	  --outputs $$(foreach corner,slow typ fast,$(BUILD)/$(1)/rcx/$(1).$$(corner).spef) --log $(BUILD)/$(1)/logs/extract.log -- \
+	  env TECH_SETUP=$$(abspath $(TECH)) EXTRACT_BLOCK_DIR=$$(abspath flow/$(1)) \
+	  EXTRACT_DEF=$$(abspath $(BUILD)/$(1)/final/$(1).def) EXTRACT_PREFIX=$$(abspath $$($(1)_SPEF_PREFIX)) \
+	  $(OPENROAD_RUN) flow/lib/extract.tcl
+	@grep -h '^extract:' $(BUILD)/$(1)/logs/extract.log || true
+
+.PHONY: $(1)-extract
+$(1)-extract: $(BUILD)/$(1)/stamps/rcx
+endef
+
 # Views of a routed block for the level above: $(call block_views,BLOCK)
 # Each Liberty model is written in a session with its corner alone, since
-# with several corners loaded every model takes the slow clock-to-output.
+# with several corners loaded every model takes the slow clock-to-output,
+# and on the extraction at the corner's RC.
 define block_views
 $(BUILD)/$(1)/stamps/views-lef: $(BUILD)/$(1)/stamps/fill flow/lib/abstract.tcl $$($(1)_COMMON) \
     $$(call missing,$(BUILD)/$(1)/views/$(1).lef)
@@ -97,11 +117,12 @@ $(BUILD)/$(1)/stamps/views-lef: $(BUILD)/$(1)/stamps/fill flow/lib/abstract.tcl 
 	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/views-lef.log || true
 
 $(BUILD)/$(1)/stamps/views-slow $(BUILD)/$(1)/stamps/views-typ $(BUILD)/$(1)/stamps/views-fast: \
-    $(BUILD)/$(1)/stamps/views-%: $(BUILD)/$(1)/stamps/fill flow/lib/timing_model.tcl $$($(1)_COMMON) \
-    $$(call missing,$(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1).$(corner).lib))
+    $(BUILD)/$(1)/stamps/views-%: $(BUILD)/$(1)/stamps/fill $(BUILD)/$(1)/stamps/rcx flow/lib/timing_model.tcl \
+    $$($(1)_COMMON) $$(call missing,$(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1).$(corner).lib))
 	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --settings FLOW_CORNER=$$* \
 	  --outputs $(BUILD)/$(1)/views/$(1).$$*.lib --log $(BUILD)/$(1)/logs/views-$$*.log -- \
-	  env $$($(1)_ENV) FLOW_CORNER=$$* $(LAYOUT) flow/lib/timing_model.tcl
+	  env $$($(1)_ENV) FLOW_CORNER=$$* FLOW_SPEF=$$(abspath $(BUILD)/$(1)/rcx/$(1).$$*.spef) \
+	  $(LAYOUT) flow/lib/timing_model.tcl
 	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/views-$$*.log || true
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views-lef ;
@@ -195,6 +216,7 @@ $(eval $(call layout_stage,ldc_cam,cts,7_cts,place,flow/lib/cts.tcl,clock.tcl ec
 $(eval $(call layout_stage,ldc_cam,grt,8_grt,cts,flow/lib/grt.tcl,))
 $(eval $(call layout_stage,ldc_cam,route,9_route,grt,flow/lib/route.tcl,))
 $(eval $(call layout_stage,ldc_cam,fill,10_fill,route,flow/lib/fill.tcl,))
+$(eval $(call block_extract,ldc_cam))
 $(eval $(call block_views,ldc_cam))
 $(eval $(call block_gds,ldc_cam,$(ldc_cam_MACROS),,))
 $(eval $(call block_checks,ldc_cam))

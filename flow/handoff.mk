@@ -7,8 +7,7 @@ HANDOFF_LEVELS := ldc_cam ldc_top
 # LEF and Liberty of the top, made as the partition's are
 $(eval $(call block_views,ldc_top))
 
-# Final netlist with supply connections, and a name for the OpenRCX
-# extraction that gives the SPEF: $(call supply_netlist,BLOCK)
+# Final netlist with supply connections: $(call supply_netlist,BLOCK)
 define supply_netlist
 $(BUILD)/$(1)/stamps/views-supply: $(BUILD)/$(1)/stamps/fill flow/lib/supply_netlist.tcl $$($(1)_COMMON) \
     $$(call missing,$(BUILD)/$(1)/views/$(1).supply.v)
@@ -17,14 +16,12 @@ $(BUILD)/$(1)/stamps/views-supply: $(BUILD)/$(1)/stamps/fill flow/lib/supply_net
 	  env $$($(1)_ENV) $(LAYOUT) flow/lib/supply_netlist.tcl
 	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/views-supply.log || true
 
-.PHONY: $(1)-supply-netlist $(1)-extract
+.PHONY: $(1)-supply-netlist
 $(1)-supply-netlist: $(BUILD)/$(1)/stamps/views-supply
-$(1)-extract: $(CHECKS_OUT)/$(1)/stamps/rcx
 endef
 
 # One folder a level, with the files named as the chip team gets them
-# (SOURCE=NAME). The slow and fast SPEF are both the nominal OpenRCX
-# extraction, an open item of the integration notes.
+# (SOURCE=NAME), a SPEF for each RC corner among them
 define block_handoff
 $(1)_HANDOFF_FILES := \
   $(BUILD)/$(1)/final/$(1).gds=$(1).gds \
@@ -32,13 +29,13 @@ $(1)_HANDOFF_FILES := \
   $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1).$(corner).lib=$(1).$(corner).lib) \
   $(BUILD)/$(1)/final/$(1).v=$(1).v \
   $(BUILD)/$(1)/views/$(1).supply.v=$(1).supply.v \
-  $(foreach corner,slow fast,$$($(1)_RCX_SPEF)=$(1).$(corner).spef) \
+  $(foreach corner,slow typ fast,$(BUILD)/$(1)/rcx/$(1).$(corner).spef=$(1).$(corner).spef) \
   $(foreach mode,func shift,constraints/$(1).$(mode).sdc=$(1).$(mode).sdc)
 $(1)_HANDOFF_SOURCES := $$(sort $$(foreach file,$$($(1)_HANDOFF_FILES),$$(firstword $$(subst =, ,$$(file)))))
 $(1)_HANDOFF_NAMES := $$(foreach file,$$($(1)_HANDOFF_FILES),$$(lastword $$(subst =, ,$$(file)))) SHA256SUMS
 
 $(HANDOFF)/stamps/$(1): $(BUILD)/$(1)/stamps/gds $(addprefix $(BUILD)/$(1)/stamps/views-,lef slow typ fast supply) \
-    $(CHECKS_OUT)/$(1)/stamps/rcx constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+    $(BUILD)/$(1)/stamps/rcx constraints/$(1).func.sdc constraints/$(1).shift.sdc \
     flow/lib/handoff.py flow/lib/stamp.py $$(call missing,$$(addprefix $(HANDOFF)/$(1)/,$$($(1)_HANDOFF_NAMES)))
 	@mkdir -p $$(@D)
 	@$(STAMP) $$@ --inputs flow/lib/handoff.py $$($(1)_HANDOFF_SOURCES) \
@@ -105,7 +102,7 @@ handoff-check: $(if $(filter $(HANDOFF),$(HANDOFF_CHECK_DIR)),handoff)
 RUN ?= $(shell git describe --always --dirty 2>/dev/null)
 
 .PHONY: doc-tables
-doc-tables: $(BUILD)/ldc_top/stamps/fill $(foreach level,$(CHECKS_LEVELS),$(CHECKS_OUT)/$(level)/stamps/rcx)
+doc-tables: $(BUILD)/ldc_top/stamps/fill $(foreach level,$(CHECKS_LEVELS),$(BUILD)/$(level)/stamps/rcx)
 	$(PYTHON) scripts/pin_order.py --def $(BUILD)/ldc_top/final/ldc_top.def --run "$(RUN)" --output doc/pin_order.rst
 	@$(foreach level,$(CHECKS_LEVELS), \
 	  $(MAKE) --no-print-directory -s $(level)-margin-check || true; \

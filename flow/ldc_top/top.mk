@@ -68,6 +68,7 @@ $(eval $(call layout_stage,ldc_top,grt,8_grt,cts,flow/ldc_top/grt.tcl,antenna.tc
 $(eval $(call layout_stage,ldc_top,route,9_route,grt,flow/lib/route.tcl,))
 $(eval $(call layout_stage,ldc_top,fill,10_fill,route,flow/lib/fill.tcl,))
 $(eval $(call block_gds,ldc_top,$(ldc_top_KIT_MACROS),$(CAM_VIEWS)/ldc_cam.lef,$(CAM_GDS)))
+$(eval $(call block_extract,ldc_top))
 $(eval $(call block_checks,ldc_top))
 TECH := $(KIT_TECH)
 

@@ -35,8 +35,11 @@ foreach path $copies {
 set ::env(BLOCK_SDC) $views/[file tail $::env(BLOCK_SDC)]
 puts "FLOW views $corner: $dropped set_driving_cell lines left out of [llength $copies] SDC files"
 
+if {![info exists ::env(FLOW_SPEF)] || ![file readable $::env(FLOW_SPEF)]} {
+  error "timing_model: FLOW_SPEF names no readable extraction at the $corner corner"
+}
 flow::open_stage 10_fill propagated
-read_spef $flow::build/10_fill.spef
+read_spef $::env(FLOW_SPEF)
 
 set model $views/$block(top).$corner.lib
 write_timing_model -library_name $block(top)_$corner -cell_name $block(top) $model.tmp
