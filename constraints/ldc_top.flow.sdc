@@ -9,14 +9,10 @@ unset ::ldc_test_inputs_free
 set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 
-# Boundary hold
-# The partitions are macros here, so the port reference is the mean clock
-# arrival of the top's own registers. In the whole chip it is the mean over
-# every register, and at the fast corner the two differed by -0.017 to
-# +0.057 ns on our routes. The core outputs are repaired for hold against
-# 0.15 ns more than sign-off asks, and the core inputs against 0.08 ns more,
-# which covers that spread. The inputs get no more, because each ready fans
-# out to a whole output slice and its hold delay adds to a setup path with
-# 35% of the period inside.
-set_input_delay {*}$core_outside -min -0.08 [concat $axi_inputs $pixel_inputs $core_scan_in [get_ports core_rst_n]]
+# Output hold
+# The chip's reference is a register inside a partition, whose late arrival
+# at the fast corner carries the derate of the whole tree, and flat timing
+# found the outputs 0.05 ns short of the hold margin where the two means
+# met. The outputs are repaired for hold against 0.15 ns more, which costs
+# nothing, since each output leaves a register with over half a ns of setup.
 set_output_delay {*}$core_outside -min -0.15 [concat $axi_outputs $pixel_outputs $core_scan_out]

@@ -25,6 +25,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "FLOW eco buffered $added gated clock nets"
 
+# Partitions' registers against the band, and the port references again
+set delayed [top::balance_partitions]
+puts "FLOW eco $delayed buffers ahead of the partitions' clock pins"
+if {$delayed} {
+  detailed_placement
+  flow::read_constraints propagated
+  estimate_parasitics -placement
+}
+
 # Clock arrival at the partitions against the band
-source $flow::block_dir/figures.tcl
 top::report_latency 7_cts

@@ -105,3 +105,67 @@ proc top::report_latency {stage} {
     puts $line
   }
 }
+
+# Late clock arrival at the slow corner: the band's registers against each
+# partition's registers (pin arrival plus the middle of the tree inside, late
+# as the constraints derate it)
+proc top::band_arrival {} {
+  global tech
+  set band {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] getName] ni $tech(scan_flops) && [[$inst getMaster] getName] ni $tech(flops)} {
+      continue
+    }
+    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+      continue
+    }
+    lappend band [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathop::+ {*}$band] / [llength $band]}
+}
+
+proc top::partition_arrival {inst} {
+  global block
+  set clock_pin core_clk
+  set view [flow::macro_view $block(partition_master) lib slow]
+  set pin [get_pins $inst/$clock_pin]
+  set slew [get_property $pin slew_max]
+  set inside [expr {([top::tree_delay $view $clock_pin min_clock_tree_path $slew] \
+    + [top::tree_delay $view $clock_pin max_clock_tree_path $slew]) / 2.0}]
+  expr {[get_property $pin arrival_max_rise] + $block(late_derate) * $inside}
+}
+
+# Buffers at the driver of each partition's clock net, which keep driving its
+# long wire, until the partition's registers meet the band's mean arrival or
+# the next buffer would overshoot
+proc top::balance_partitions {} {
+  global block
+  set added 0
+  foreach inst [lsort [lmap cell [get_cells -filter "ref_name == $block(partition_master)"] {get_full_name $cell}]] {
+    for {set step 0} {$step < $block(partition_clock_buffers)} {incr step} {
+      set early [expr {[top::band_arrival] - [top::partition_arrival $inst]}]
+      if {$early < $block(partition_clock_step) / 2.0} {
+        break
+      }
+      set load [sta::sta_to_db_pin [get_pins $inst/core_clk]]
+      set net [$load getNet]
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set origin [$driver getLocation]
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]]
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $block(partition_clock_buffer) -location $location \
+        -buffer_name ${inst}_clock_delay -net_name ${inst}_clock_delay]
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "FLOW eco %s registers %+.3f ns against the band's mean, slow" $inst \
+      [expr {[top::partition_arrival $inst] - [top::band_arrival]}]]
+  }
+  return $added
+}

@@ -2,7 +2,6 @@
 
 source [file dirname [info script]]/../lib/common.tcl
 source $flow::block_dir/antenna.tcl
-source $flow::block_dir/figures.tcl
 flow::open_stage 7_cts propagated
 
 # The middle channel's rows were kept from the clock tree, whose branch

@@ -1,7 +1,6 @@
 # Slack of the stage MODE_STAGE in the mode of MODE_SDC, at the slow and fast corners
 
 source [file dirname [info script]]/../lib/common.tcl
-source $flow::block_dir/figures.tcl
 set stage $::env(MODE_STAGE)
 set mode [lindex [split [file tail $::env(MODE_SDC)] .] 1]
 set built [expr {[scan $stage %d] >= 7}]

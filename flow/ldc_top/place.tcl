@@ -1,7 +1,6 @@
 # Stage: legal placement, design repair and setup repair of the top level
 
 source [file dirname [info script]]/../lib/common.tcl
-source $flow::block_dir/figures.tcl
 flow::open_stage 5_stitch
 
 repair_tie_fanout -separation 1.0 [lindex $tech(tiehi) 0]/[lindex $tech(tiehi) 1]

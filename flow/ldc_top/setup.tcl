@@ -121,6 +121,15 @@ set block(sync_patterns) {*sync* *meta*}
 set block(cts_cluster_size) 8
 set block(cts_cluster_diameter) 60
 set block(cts_max_skew) 0.15
+# The tree builder balances the band against each partition's tree inside
+# only roughly, and can leave the partitions' mean register a tenth of a ns
+# or more before the band's. Buffers at the driver of each partition's clock
+# net bring the two together (eco.tcl), late at the slow corner, where the
+# constraints derate by 5%.
+set block(partition_clock_buffer) sg13g2_buf_16
+set block(partition_clock_step) 0.10
+set block(partition_clock_buffers) 4
+set block(late_derate) 1.05
 
 # Margins in ns, on top of the kit's where larger
 set block(hold_margin) 0.10

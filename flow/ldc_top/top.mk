@@ -54,7 +54,7 @@ $(TOP_TECH): $(CAM_VIEW_FILES) $(BUILD)/tech/top-stamp flow/ldc_top/top.mk flow/
 KIT_TECH := $(TECH)
 TECH := $(TOP_TECH)
 $(eval $(call block_flow,ldc_top))
-ldc_top_COMMON += $(TOP_TECH)
+ldc_top_COMMON += $(TOP_TECH) flow/ldc_top/figures.tcl
 $(BUILD)/ldc_top/stamps/synth: $(TOP_TECH)
 
 $(eval $(call layout_stage,ldc_top,floorplan,1_floorplan,synth,flow/lib/floorplan.tcl,floorplan.tcl))

@@ -13,6 +13,11 @@ file mkdir $flow::reports
 
 source $::env(TECH_SETUP)
 source $flow::block_dir/setup.tcl
+
+# The block's own procedures, which its stages and flow constraints may call
+if {[file exists $flow::block_dir/figures.tcl]} {
+  source $flow::block_dir/figures.tcl
+}
 set_thread_count $::env(FLOW_THREADS)
 
 # Tool-specific additions, kept apart so the flow runs without them
