@@ -131,5 +131,8 @@ set block(partition_clock_step) 0.10
 set block(partition_clock_buffers) 4
 set block(late_derate) 1.05
 
+# Net delays at the RC corners: 0.95 x 0.88 early, 1.05 x 1.12 late
+set block(corner_net_derate) {0.836 1.176}
+
 # Margins in ns, on top of the kit's where larger
 set block(hold_margin) 0.10

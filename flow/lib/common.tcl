@@ -91,7 +91,24 @@ proc flow::read_constraints {{clocks ideal}} {
     set_propagated_clock [all_clocks]
   }
   set_dont_use $tech(dont_use)
+  flow::corner_wires
   flow::hook constraints_read
+}
+
+# Sign-off times the slow corner on maximum and the fast one on minimum RC,
+# 12% of capacitance above and below the nominal wires of the flow's
+# estimates and extraction. Where a block asks for it, the flow's timer
+# scales net delays alike, on top of the constraints' derates. A session on
+# a corner's own extraction sets flow::corner_extraction and takes none.
+namespace eval flow { variable corner_extraction 0 }
+proc flow::corner_wires {} {
+  global block
+  if {![info exists block(corner_net_derate)] || $flow::corner_extraction} {
+    return
+  }
+  lassign $block(corner_net_derate) early late
+  set_timing_derate -early -net_delay $early
+  set_timing_derate -late -net_delay $late
 }
 
 proc flow::make_tracks {} {

@@ -38,6 +38,7 @@ puts "FLOW views $corner: $dropped set_driving_cell lines left out of [llength $
 if {![info exists ::env(FLOW_SPEF)] || ![file readable $::env(FLOW_SPEF)]} {
   error "timing_model: FLOW_SPEF names no readable extraction at the $corner corner"
 }
+set flow::corner_extraction 1
 flow::open_stage 10_fill propagated
 read_spef $::env(FLOW_SPEF)
 

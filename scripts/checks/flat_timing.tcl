@@ -30,19 +30,25 @@ read_verilog $::env(CHECK_PART_NETLIST)
 read_verilog $::env(CHECK_TOP_NETLIST)
 link_design -hier $block(top)
 
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-
-# Parasitics
-read_spef $::env(CHECK_TOP_SPEF)
+# Parasitics ahead of the constraints, whose port budgets pick the register
+# at the mean clock arrival, and again after them, since the timer keeps the
+# nets it reduced while the constraints were read
 set partitions [get_cells -quiet $block(partition_pattern) -filter "ref_name == $block(partition_master)"]
 if {[llength $partitions] == 0} {
   error "no $block(partition_master) matches $block(partition_pattern)"
 }
-foreach inst $partitions {
-  read_spef -path [get_full_name $inst] $::env(CHECK_PART_SPEF)
+proc read_parasitics {partitions} {
+  read_spef $::env(CHECK_TOP_SPEF)
+  foreach inst $partitions {
+    read_spef -path [get_full_name $inst] $::env(CHECK_PART_SPEF)
+  }
 }
+read_parasitics $partitions
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $partitions
 
 # Drivers left without parasitics, apart from those that drive nothing
 sta::with_output_to_variable annotation {
