@@ -253,3 +253,4 @@ ci:
 -include scripts/dft/dft.mk
 -include scripts/checks/checks.mk
 -include flow/handoff.mk
+-include tb/bench.mk

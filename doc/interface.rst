@@ -384,8 +384,10 @@ frame's output still waits in the engine follows it in order.
 
 Each output pixel (x, y) has the colour of the CFA phase at (x, y), and its
 value is computed from source pixels of that colour only, as the plan defines
-bit-exactly (Kernels). A tile can be split into two passes of 8 rows
-internally. That changes neither the order nor the values.
+bit-exactly (Kernels). Where a kernel reaches past an edge of the source
+frame, the value is that of the frame mirrored about its edge pixels. A tile
+can be split into two passes of 8 rows internally. That changes neither the
+order nor the values.
 
 A camera's pixel latency is bounded. With ``pixN_ready`` high, the pair that
 holds a pixel leaves at most 8 + 2 (LANES - 1) cycles of ``core_clk`` after the

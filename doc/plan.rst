@@ -179,11 +179,22 @@ Green, bilinear on the rotated lattice, a four-tap diamond::
          top    (X + 1, Y - 1)   weight (64 - fs) ft
          right  (X + 2, Y)       weight fs ft
 
-A tap coordinate outside the frame is reflected into it: ``c < 0`` becomes
-``-c``, and ``c > W - 1`` becomes ``2 (W - 1) - c`` (likewise for y with H).
-Reflection keeps a coordinate's parity, so a tap stays on its colour's
-lattice. Taps reach at most two pixels beyond an edge after the clamp, so one
-reflection always lands inside.
+A tap coordinate outside the frame is folded back into it by one step of its
+lattice: ``c < 0`` becomes ``c + 2``, and ``c > W - 1`` becomes ``c - 2``
+(likewise for y with H). Folding keeps a coordinate's parity, so a tap stays
+on its colour's lattice. After the clamp the first tap of a kernel lies from
+-1 to W - 1 in x and from -1 to H - 1 in y, so the taps reach from one pixel
+before the frame to two pixels beyond it, and one fold always lands inside.
+
+Folding gives the same value as mirroring the frame about its edge pixels
+(``-c`` and ``2 (W - 1) - c``). The two differ only for a tap at ``W + 1``,
+which the mirror puts on ``W - 3`` and the fold on ``W - 1``, and that tap
+always has weight 0. It needs the first tap on ``W - 1``, which happens only
+when the position lies exactly on column W - 1. A red or blue kernel then has
+``fu = 0``, and a green kernel has ``fs = ft = 0``, because its position is then
+exactly a green site. The same holds for ``H + 1`` with ``fv = 0``, and a green
+kernel never reaches ``H + 1``. So folding changes no value, only the quads
+that a pixel reads (Banks of a pixel).
 
 The output is ``(w0 p0 + w1 p1 + w2 p2 + w3 p3 + 2048) >> 12``. The weights
 are 0 to 4096 and always sum to 4096, so the result lies in 0 to 4095 and needs
@@ -195,12 +206,68 @@ the first tap at x. For a green pixel ``S`` and ``T`` are multiples of 8192, so
 the left tap is (x, y) with full weight.
 
 Banks of a pixel
-   After reflection the taps of a pixel lie within two adjacent quads in each
+   After folding the taps of a pixel lie within two adjacent quads in each
    axis, so each bank holds at most one quad that the pixel needs. Tap (tx, ty)
    is pixel ``{ty[0], tx[0]}`` of quad ``(tx >> 1, ty >> 1)``, in bank
-   ``{ty[1], tx[1]}``. A lane asks only for the banks that its taps use: four
-   for red and blue, and three or four for green, whose top and left taps can
-   share a quad.
+   ``{ty[1], tx[1]}``. A lane asks for the bank of each of its four taps,
+   whatever the tap's weight: four banks for red and blue, and three or four
+   for green, whose top and left taps can share a quad.
+
+   A fold moves every tap of its axis into the quad row or column at the edge,
+   so a pixel there reads fewer banks. W and H are multiples of 16, so the
+   last quad column ``W/2 - 1`` lies in banks 1 and 3 and the last quad row
+   ``H/2 - 1`` in banks 2 and 3:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - place
+        - first tap
+        - taps after folding
+        - quads read
+        - banks read
+      * - bottom edge
+        - row H - 2 or H - 1
+        - rows H - 2 and H - 1
+        - quad row H/2 - 1
+        - 2 and 3
+      * - right edge
+        - column W - 2 or W - 1
+        - columns W - 2 and W - 1
+        - quad column W/2 - 1
+        - 1 and 3
+      * - bottom-right corner
+        - both of the above
+        - pixels (W - 2, H - 2) to (W - 1, H - 1)
+        - quad (W/2 - 1, H/2 - 1)
+        - 3
+      * - top edge
+        - row -1
+        - rows 0 and 1
+        - quad row 0
+        - 0 and 1
+      * - left edge
+        - column -1
+        - columns 0 and 1
+        - quad column 0
+        - 0 and 2
+
+   A mirror reads the same quads except for a red or blue pixel whose first
+   tap lies on row H - 1, and a red, blue or green pixel whose first tap lies
+   on column W - 1. For these it would also read quad row H/2 - 2 or quad
+   column W/2 - 2, so four banks (three for green) where the fold reads two. A
+   red or blue pixel whose first tap lies on (W - 1, H - 1) reads bank 3 alone,
+   where a mirror reads all four.
+
+   For example, camera 0 of the bench's ``edges`` case is GBRG, 64 x 16. The
+   red pixel (10, 13) has the position (13.0, 22.75), which is clamped to
+   (13.0, 15.0). With the red site (0, 1), ``m = 6``, ``fu = 32``, ``n = 7`` and
+   ``fv = 0``, so the taps are (12, 15) and (14, 15) with weight 2048 each and
+   (12, 17) and (14, 17) with weight 0. The fold puts the last two on (12, 15)
+   and (14, 15) as well, so the pixel reads quads (6, 7) and (7, 7) in banks 2
+   and 3. A mirror would put them on row 13 and read quads (6, 6) and (7, 6) in
+   banks 0 and 1 too. The value is ``(2048 p(12, 15) + 2048 p(14, 15) + 2048)
+   >> 12`` either way, ``0x751``.
 
 Quads and banks
 ---------------

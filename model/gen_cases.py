@@ -197,6 +197,20 @@ def case_limits():
             camera(128, 32, 3, 1, mesh_from(128, 32, last), 3)], 1
 
 
+def case_edges():
+    # One tile row each, so that every mesh row is in before START. Cameras 1
+    # and 2 are mirrored in x, which puts the right edge under the first
+    # tiles, while the next tile's window fills.
+    maps = (lambda x, y: (0.75 * x + 5.5, 1.25 * y + 6.5),
+            lambda x, y: (69 - x, 0.9 * y + 1),
+            lambda x, y: (69.5 - x, 1.25 * y + 6.5),
+            lambda x, y: (x - 6, y - 6))
+    tiles = (0, 2, 0, 3)
+    cfas = (2, 1, 3, 0)
+    return [camera(64, 16, cfas[index], tiles[index], mesh_from(64, 16, m), index)
+            for index, m in enumerate(maps)], 1
+
+
 CASES = {
     "crop": case_crop,
     "tiles": case_tiles,
@@ -206,7 +220,12 @@ CASES = {
     "edge": case_edge,
     "small": case_small,
     "limits": case_limits,
+    "edges": case_edges,
 }
+
+
+# cases whose transfers the bench checks cycle by cycle
+TIMED = ("edges",)
 
 
 def expect_properties(name, results):
@@ -232,6 +251,8 @@ def expect_properties(name, results):
         problems.append("tiles must not output border")
     if name == "limits":
         problems += limits_problems(results)
+    if name == "edges":
+        problems += edges_problems(results)
     for r in results:
         if r.clamped_in_border and not r.status & tiling.STATUS_CLAMPED:
             problems.append("a clamp occurs only inside a border pass")
@@ -274,6 +295,39 @@ def limits_problems(results):
     return problems
 
 
+def outer_taps(cam):
+    """Edges that some tap lies beyond before folding.
+
+    "left" and "top" count taps one pixel out, "right" and "bottom" taps two
+    pixels out, where fold and mirror part, and a corner a tap beyond both.
+    """
+    found = set()
+    for y in range(cam.height):
+        for x in range(cam.width):
+            sx, sy = pixel.position(cam.mesh, x, y)
+            sx, sy, _ = pixel.clamp(sx, sy, cam.width, cam.height)
+            for tx, ty, _ in pixel.taps(sx, sy, x, y, cam.cfa):
+                sides = ({"left"} if tx < 0 else {"right"} if tx == cam.width + 1 else set()) | \
+                        ({"top"} if ty < 0 else {"bottom"} if ty == cam.height + 1 else set())
+                found |= sides
+                if len(sides) == 2:
+                    found.add("-".join(sorted(sides, key=lambda side: side in ("left", "right"))))
+    return found
+
+
+def edges_problems(results):
+    cameras, _ = case_edges()
+    wanted = ({"bottom"}, {"right"}, {"right", "bottom", "bottom-right"}, {"left", "top", "top-left"})
+    problems = []
+    for index, (cam, result, sides) in enumerate(zip(cameras, results, wanted)):
+        found = outer_taps(cam)
+        if found != sides:
+            problems.append(f"camera {index} has taps beyond {sorted(found)}, expected {sorted(sides)}")
+        if cam.height != 16 or any(p.border or p.split for p in result.passes):
+            problems.append(f"camera {index} must run one tile row of whole passes")
+    return problems
+
+
 def write_lines(path, lines):
     with open(path, "w") as f:
         f.write(HEADER + "\n")
@@ -312,6 +366,10 @@ def write_all(root, with_prediction=True):
     for name, build in CASES.items():
         cameras, frames = build()
         results = write_case(os.path.join(root, name), name, cameras, frames)
+        if name in TIMED:
+            for index, cam in enumerate(cameras):
+                write_lines(os.path.join(root, name, f"cam{index}.cycles"),
+                            [f"{t:08x}" for t in cycle.transfer_cycles(cam)])
         problems += [f"{name}: {text}" for text in expect_properties(name, results)]
         passes = [len(r.passes) for r in results]
         borders = [sum(p.border for p in r.passes) for r in results]

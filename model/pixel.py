@@ -46,20 +46,17 @@ def colour(x, y, cfa):
     return "green"
 
 
-def reflect(c, size):
+def fold(c, size):
+    """Tap coordinate outside the frame moved one step of its lattice back in."""
     if c < 0:
-        return -c
+        return c + 2
     if c > size - 1:
-        return 2 * (size - 1) - c
+        return c - 2
     return c
 
 
-def kernel(sx, sy, x, y, cfa, width, height):
-    """Taps of output pixel (x, y) at clamped position (sx, sy).
-
-    Returns four (tx, ty, weight) with tx, ty reflected into the frame. The
-    weights sum to 4096.
-    """
+def taps(sx, sy, x, y, cfa):
+    """Four (tx, ty, weight) of output pixel (x, y) at (sx, sy), before folding."""
     rx, ry = RED_SITE[cfa]
     kind = colour(x, y, cfa)
 
@@ -94,13 +91,21 @@ def kernel(sx, sy, x, y, cfa, width, height):
                (left + 2, top, fu * (64 - fv)),
                (left, top + 2, (64 - fu) * fv),
                (left + 2, top + 2, fu * fv))
+    return raw
 
-    return tuple((reflect(tx, width), reflect(ty, height), w) for tx, ty, w in raw)
+
+def kernel(sx, sy, x, y, cfa, width, height):
+    """Taps of output pixel (x, y) at clamped position (sx, sy).
+
+    Returns four (tx, ty, weight) with tx, ty folded into the frame. The
+    weights sum to 4096.
+    """
+    return tuple((fold(tx, width), fold(ty, height), w) for tx, ty, w in taps(sx, sy, x, y, cfa))
 
 
-def filter_taps(source, taps):
+def filter_taps(source, folded):
     total = 2048
-    for tx, ty, w in taps:
+    for tx, ty, w in folded:
         total += w * (source[ty][tx] & 0xFFF)
     return total >> 12
 
@@ -113,14 +118,14 @@ def pixel(mesh, source, x, y, cfa, width, height):
     """Value, taps and clamp flag of output pixel (x, y)."""
     sx, sy = position(mesh, x, y)
     sx, sy, clamped = clamp(sx, sy, width, height)
-    taps = kernel(sx, sy, x, y, cfa, width, height)
-    return filter_taps(source, taps), taps, clamped
+    folded = kernel(sx, sy, x, y, cfa, width, height)
+    return filter_taps(source, folded), folded, clamped
 
 
 def render(mesh, source, cfa, width, height):
     """Corrected frame without border substitution.
 
-    Returns (image, taps, clamped) where taps[y][x] holds the reflected taps
+    Returns (image, taps, clamped) where taps[y][x] holds the folded taps
     and clamped[y][x] whether the position of (x, y) was clamped.
     """
     image = []
@@ -131,9 +136,9 @@ def render(mesh, source, cfa, width, height):
         taps_row = []
         flags = []
         for x in range(width):
-            value, taps, clamped = pixel(mesh, source, x, y, cfa, width, height)
+            value, folded, clamped = pixel(mesh, source, x, y, cfa, width, height)
             values.append(value)
-            taps_row.append(taps)
+            taps_row.append(folded)
             flags.append(clamped)
         image.append(values)
         tap_rows.append(taps_row)
