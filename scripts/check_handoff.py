@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off files of one level read back outside OpenROAD: sums, GDS, Liberty corners, supply netlist."""
+"""Hand-off files of one level read back outside OpenROAD: sums, GDS, Liberty corners, supply netlist,
+antenna areas of the abstract, SPEF corners."""
 
 import argparse
 import hashlib
@@ -52,7 +53,9 @@ def tcl_settings(path):
 
 
 def lef_macros(paths):
-    """Size and supply pins (name: POWER or GROUND) of every macro in the LEF files."""
+    """Size, supply pins (name: POWER or GROUND) and the signal pins' direction and
+    antenna gate and diffusion areas of every macro in the LEF files. An abstract gives the
+    area joined up to each layer, so the largest, with the whole net, counts."""
     macros = {}
     for path in paths:
         macro = pin = None
@@ -63,13 +66,21 @@ def lef_macros(paths):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
-                    macros[macro] = {"size": None, "supplies": {}}
+                    macros[macro] = {"size": None, "supplies": {}, "pins": {}}
                 elif macro and words[0] == "SIZE":
                     macros[macro]["size"] = (float(words[1]), float(words[3]))
                 elif macro and words[0] == "PIN":
                     pin = words[1]
+                    macros[macro]["pins"][pin] = {"direction": None, "gate": 0.0, "diff": 0.0}
+                elif macro and pin and words[0] == "DIRECTION":
+                    macros[macro]["pins"][pin]["direction"] = words[1]
+                elif macro and pin and words[0] == "ANTENNAGATEAREA":
+                    macros[macro]["pins"][pin]["gate"] = max(macros[macro]["pins"][pin]["gate"], float(words[1]))
+                elif macro and pin and words[0] == "ANTENNADIFFAREA":
+                    macros[macro]["pins"][pin]["diff"] = max(macros[macro]["pins"][pin]["diff"], float(words[1]))
                 elif macro and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
                     macros[macro]["supplies"][pin] = words[1]
+                    del macros[macro]["pins"][pin]
                 elif words[0] == "END" and len(words) == 2:
                     if words[1] == pin:
                         pin = None
@@ -121,6 +132,56 @@ def check_supply(folder, level, macros, faults, notes):
     if wrong:
         faults.append(f"{len(wrong)} supply pins not on VDD or VSS ({wrong[:3]})")
     notes.append(f"{len(supplied)} instances as in {level}.v, {pins} supply pins on VDD and VSS")
+
+
+def check_antennas(folder, level, macros, faults, notes):
+    """Each signal pin's antenna gate and diffusion areas in the abstract against
+    those of the cell pins that its net reaches in the final netlist."""
+    pins = macros.get(level, {}).get("pins", {})
+    if not pins:
+        faults.append(f"{level}.lef gives no signal pins")
+        return
+    gate, diff, reached = {}, {}, set()
+    for master, connections in (value for value in instances(os.path.join(folder, f"{level}.v")).values()):
+        cell = macros.get(master)
+        if cell is None:
+            continue
+        for pin, net in connections.items():
+            if net not in pins or pin not in cell["pins"]:
+                continue
+            reached.add(net)
+            gate[net] = gate.get(net, 0.0) + cell["pins"][pin]["gate"]
+            diff[net] = diff.get(net, 0.0) + cell["pins"][pin]["diff"]
+    wrong, given = [], 0
+    for name, pin in sorted(pins.items()):
+        for kind, layout in (("gate", gate.get(name, 0.0)), ("diff", diff.get(name, 0.0))):
+            stated = pin[kind]
+            given += stated > 0
+            if abs(stated - layout) > max(0.002, 0.01 * layout):
+                wrong.append(f"{name} {kind} {stated:.4f} against {layout:.4f}")
+    if wrong:
+        faults.append(f"{len(wrong)} antenna areas in {level}.lef differ from the netlist's cells ({wrong[:3]})")
+    notes.append(f"{given} antenna areas of {len(pins)} signal pins as the netlist's cells give "
+                 f"({len(pins) - len(reached)} pins reach no cell)")
+
+
+def check_spef(folder, level, faults, notes):
+    """One SPEF a corner, the nominal extraction with capacitance scaled as sign-off does."""
+    scales = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+    nets = {}
+    for corner, scale in scales.items():
+        path = os.path.join(folder, f"{level}.{corner}.spef")
+        with open(path, encoding="utf-8", errors="replace") as f:
+            head = f.read(4096)
+            unit = re.search(r"^\*C_UNIT\s+([\d.]+)\s+PF", head, re.M)
+            f.seek(0)
+            nets[corner] = sum(line.startswith("*D_NET") for line in f)
+        if not unit or abs(float(unit.group(1)) - scale) > 1e-6:
+            faults.append(f"{level}.{corner}.spef gives C_UNIT {unit.group(1) if unit else 'none'} PF, not {scale} PF")
+    if len(set(nets.values())) != 1 or not nets["typ"]:
+        faults.append(f"net counts differ between the corners' SPEF files: {nets}")
+    notes.append(f"SPEF slow/typ/fast at {'/'.join(str(v) for v in scales.values())} of the nominal capacitance, "
+                 f"{nets['typ']} nets each")
 
 
 def check_liberty(folder, level, tech, faults, notes):
@@ -214,6 +275,8 @@ def main():
             size = macros.get(args.level, {}).get("size")
             check_liberty(args.dir, args.level, tech, faults, notes)
             check_supply(args.dir, args.level, macros, faults, notes)
+            check_antennas(args.dir, args.level, macros, faults, notes)
+            check_spef(args.dir, args.level, faults, notes)
             check_gds(args.dir, args.level, size, faults, notes)
         except (OSError, KeyError, ValueError) as error:
             faults.append(f"cannot finish: {error}")

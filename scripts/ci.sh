@@ -36,6 +36,7 @@ signoff_step() {
 # Reference model
 step model-selfcheck python3 model/selfcheck.py
 step model-cases python3 model/gen_cases.py --check
+step bench-edges make THREADS="$THREADS" bench-edges
 
 # Function checks on the sources
 signoff_step signoff-ldc_cam signoff/ldc_cam.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ldc_cam

@@ -51,12 +51,22 @@ step build-ldc_cam make THREADS="$THREADS" ldc_cam
 step build-ldc_top make THREADS="$THREADS" ldc_top ldc_top-gds
 step pictures make THREADS="$THREADS" pictures
 
+# The stricter antenna check takes about a quarter of an hour on the top, so
+# it runs beside the sign-off runs, a thread a level, and is collected later
+antenna_start=$SECONDS
+make THREADS="$THREADS" ANTENNA_THREADS=1 -j 2 ldc_cam-antenna-check ldc_top-antenna-check \
+    >"$LOGS/antenna.log" 2>&1 &
+antenna_pid=$!
+
 # The sign-off command, one level at a time
 step signoff-ldc_cam level ldc_cam
 step signoff-ldc_top level ldc_top
 
 # Own checks
 step flat-timing make THREADS="$THREADS" flat-timing
+step liberty-check make THREADS="$THREADS" liberty-check
+step rc-agreement make THREADS="$THREADS" rc-agreement
+step bench-edges make THREADS="$THREADS" bench-edges
 step rc-correlation make THREADS="$THREADS" rc-correlation
 step margin-check make THREADS="$THREADS" margin-check
 step em-check make THREADS="$THREADS" em-check
@@ -66,6 +76,15 @@ step xcheck make THREADS="$THREADS" xcheck
 step ldc_cam-check-floorplan make THREADS="$THREADS" ldc_cam-check-floorplan
 step ldc_top-check-floorplan make THREADS="$THREADS" ldc_top-check-floorplan
 step ldc_top-check-tm2 make THREADS="$THREADS" ldc_top-check-tm2
+
+collect_antennas() {
+    wait "$antenna_pid"
+    local result=$?
+    cat "$LOGS/antenna.log"
+    echo "antenna-check: $((SECONDS - antenna_start)) s from its start"
+    return $result
+}
+step antenna-check collect_antennas
 
 # Hand-off views, read back, and the generated tables in doc/ named after
 # the commit
@@ -90,7 +109,7 @@ fi
         done
     fi
     for log in "$LOGS"/*.log; do
-        case $log in *signoff-*|*release-*|*build-*|*pictures*|*doc-tables*) continue ;; esac
+        case $log in *signoff-*|*release-*|*build-*|*pictures*|*doc-tables*|*/antenna.log) continue ;; esac
         grep -hE '^(PASS|FAIL|OPEN|check_tm2|RESULT) ' "$log" | head -n 12
     done
 } > build/signoff/summary.txt

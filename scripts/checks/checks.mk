@@ -7,6 +7,11 @@ CHECKS_CORNERS ?= slow typ fast
 RC_MIN_LENGTH ?= 100
 RC_MIN_NETS ?= 30
 CHECKS_SDC_DIR ?= constraints
+SIGNOFF_OUT ?= $(BUILD)/signoff
+RC_AGREEMENT_BOUND ?= 0.005
+# Sign-off's timing reads the cell Liberty of the stock flow's platform, an
+# older revision of the kit's own, which the flow reads
+SIGNOFF_CELL_LIBS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 
 ldc_cam_CHECK_TECH := $(TECH)
 ldc_top_CHECK_TECH := $(TOP_TECH)
@@ -20,7 +25,7 @@ $(1)_CHECK_RCX_SLOW ?= $(BUILD)/$(1)/rcx/$(1).slow.spef
 $(1)_CHECK_LEF ?= $$(shell sed -n 's/^set tech(tech_lef) //p' $$($(1)_CHECK_TECH))
 $(1)_CHECK_ENV := $$($(1)_ENV) BLOCK_SDC=$$(abspath $(CHECKS_SDC_DIR)/$(1).func.sdc) FLOW_CORNER=slow
 
-.PHONY: $(1)-rc-correlation $(1)-rcfit $(1)-margin-check $(1)-em-check
+.PHONY: $(1)-rc-correlation $(1)-rcfit $(1)-margin-check $(1)-em-check $(1)-rc-agreement
 $(1)-rc-correlation: $(BUILD)/$(1)/stamps/rcx
 	@$(PYTHON) scripts/checks/rc_correlation.py --level $(1) --tech $$($(1)_CHECK_TECH) \
 	  --def $$($(1)_CHECK_DEF) --spef $$($(1)_CHECK_RCX) --min-length $(RC_MIN_LENGTH) --min-nets $(RC_MIN_NETS)
@@ -46,6 +51,13 @@ $(1)-margin-check: $(BUILD)/$(1)/stamps/rcx
 	@$(PYTHON) scripts/checks/margin_check.py --level $(1) --extracted $(CHECKS_OUT)/$(1)/slack.10_fill.log \
 	  $(CHECKS_OUT)/$(1)/slack.6_place.log $(CHECKS_OUT)/$(1)/slack.7_cts.log
 
+# The flow's extraction at each corner against sign-off's timing: the paths
+# of the level's sign-off reports timed again on the flow's SPEF
+$(1)-rc-agreement: $(BUILD)/$(1)/stamps/rcx
+	@env $$($(1)_CHECK_ENV) PNR_HOOKS= CHECK_DEF=$$(abspath $$($(1)_CHECK_DEF)) $(PYTHON) scripts/checks/rc_agreement.py --level $(1) --signoff $(SIGNOFF_OUT)/$(1) \
+	  --spef $$(abspath $(BUILD)/$(1)/rcx/$(1)) --timer "$(OPENROAD_RUN)" --work $(CHECKS_OUT)/$(1)/agreement \
+	  --bound $(RC_AGREEMENT_BOUND) --cell-lib-dir $(SIGNOFF_CELL_LIBS)
+
 # Power, drop and supply currents
 $(CHECKS_OUT)/$(1)/power_grid.log: $(BUILD)/$(1)/stamps/rcx scripts/checks/power_grid.tcl
 	@env $$($(1)_CHECK_ENV) CHECK_SPEF=$$(abspath $$($(1)_CHECK_RCX)) CHECK_OUT=$$(abspath $(CHECKS_OUT)/$(1)) \
@@ -66,8 +78,8 @@ $(CHECKS_OUT)/ldc_top/power_grid.log: private CHECK_PARTITION_POWER = \
   CHECK_PARTITION_POWER=$(shell sed -n 's/^RESULT power own_w \([^ ]*\) .*/\1/p' $(CHECKS_OUT)/ldc_cam/power_grid.log)
 
 # Every level runs, and the target fails if one of them failed
-.PHONY: rc-correlation margin-check em-check
-rc-correlation margin-check em-check:
+.PHONY: rc-correlation margin-check em-check rc-agreement
+rc-correlation margin-check em-check rc-agreement:
 	@status=0; \
 	for level in $(CHECKS_LEVELS); do \
 	  $(MAKE) --no-print-directory -s $$level-$@ || status=1; \
@@ -96,4 +108,26 @@ flat-timing: $(BUILD)/ldc_cam/stamps/rcx $(BUILD)/ldc_top/stamps/rcx
 	done; \
 	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict  flat-timing ldc_top: modes $(CHECKS_MODES), corners $(CHECKS_CORNERS), logs in $(CHECKS_OUT)/flat"; \
+	exit $$status
+
+# Antennas by the kit's deck made stricter at run time (antenna_check.py),
+# on each level's GDS with everything below it merged. A ratio up to
+# ANTENNA_ALLOWANCE times its rule's limit may stand (220 against 200).
+ANTENNA_ALLOWANCE ?= 1.10
+ANTENNA_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS ?= 2
+KLAYOUT ?= klayout
+ldc_cam_ANTENNA_GDS ?= $(BUILD)/ldc_cam/final/ldc_cam.gds
+ldc_top_ANTENNA_GDS ?= $(BUILD)/ldc_top/final/ldc_top.gds
+
+.PHONY: antenna-check $(addsuffix -antenna-check,$(CHECKS_LEVELS))
+$(foreach level,$(CHECKS_LEVELS),$(level)-antenna-check): %-antenna-check: $(BUILD)/%/stamps/gds
+	@$(PYTHON) scripts/checks/antenna_check.py --gds $($*_ANTENNA_GDS) --top $* --kit-deck $(ANTENNA_DECK) \
+	  --work $(CHECKS_OUT)/antenna/$* --allowance $(ANTENNA_ALLOWANCE) --threads $(ANTENNA_THREADS) --klayout $(KLAYOUT)
+
+antenna-check:
+	@status=0; \
+	for level in $(CHECKS_LEVELS); do \
+	  $(MAKE) --no-print-directory -s $$level-antenna-check || status=1; \
+	done; \
 	exit $$status
