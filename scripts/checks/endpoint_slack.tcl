@@ -19,6 +19,8 @@ read_spef $::env(CHECK_SPEF)
 # The constraints as another run read them, where given, so that only the
 # parasitics differ
 if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+  # Sign-off writes them with capacitance in fF
+  set_cmd_units -time ns -capacitance fF -resistance kohm
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
   set_propagated_clock [all_clocks]
@@ -30,21 +32,30 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_spef $::env(CHECK_SPEF)
 
+proc find_terminal {name} {
+  set found [get_pins -quiet $name]
+  if {$found eq ""} {
+    set found [get_ports -quiet $name]
+  }
+  if {$found eq ""} {
+    set found [get_cells -quiet $name]
+  }
+  return $found
+}
+
+# Each line: setup or hold, the endpoint pin and the startpoint
 set in [open $::env(CHECK_ENDPOINTS)]
 foreach line [split [read $in] \n] {
-  if {[llength $line] != 2} {
+  if {[llength $line] != 3} {
     continue
   }
-  lassign $line kind pin_name
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $pin_name]
+  lassign $line kind pin_name start_name
+  set pin [find_terminal $pin_name]
+  set start [find_terminal $start_name]
+  set path {}
+  if {$pin ne "" && $start ne ""} {
+    set path [lindex [find_timing_paths -from $start -to $pin -path_delay [dict get {setup max hold min} $kind]] 0]
   }
-  if {$pin eq ""} {
-    puts "SLACK $kind $pin_name none"
-    continue
-  }
-  set path [lindex [find_timing_paths -to $pin -path_delay [dict get {setup max hold min} $kind]] 0]
   if {$path eq ""} {
     puts "SLACK $kind $pin_name none"
   } else {

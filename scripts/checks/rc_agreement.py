@@ -15,24 +15,26 @@ CORNERS = {"slow": "slow_", "typ": "typ_", "fast": "fast_"}
 
 
 def reported_paths(report):
-    """(endpoint pin, slack) of each path in a sign-off timing report."""
+    """(endpoint pin, startpoint, slack) of each path in a sign-off timing report."""
     paths = []
     last_pin = None
     open_path = False
+    start = None
     for line in report.read_text().splitlines():
         if line.startswith("Startpoint:"):
             open_path = True
             last_pin = None
+            start = line.split()[1]
         match = re.match(r"^\s+(?:[-\d.]+\s+){1,5}[v^]\s+(\S+)\s+\(", line)
         if match:
             last_pin = match.group(1)
         if open_path and re.search(r"data arrival time\s*$", line) and last_pin:
-            paths.append([last_pin, None])
+            paths.append([last_pin, start, None])
             open_path = False
         match = re.match(r"^\s+(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", line)
-        if match and paths and paths[-1][1] is None:
-            paths[-1][1] = float(match.group(1))
-    return [(pin, slack) for pin, slack in paths if slack is not None]
+        if match and paths and paths[-1][2] is None:
+            paths[-1][2] = float(match.group(1))
+    return [(pin, start, slack) for pin, start, slack in paths if slack is not None]
 
 
 def main():
@@ -65,11 +67,11 @@ def main():
             found = reported_paths(report)
             if not found:
                 faults.append(f"no path read from {report}")
-            endpoints += [(kind, pin, slack) for pin, slack in found]
+            endpoints += [(kind, pin, start, slack) for pin, start, slack in found]
         if not endpoints:
             continue
         listing = args.work / f"{args.level}.{corner}.endpoints"
-        listing.write_text("".join(f"{kind} {pin}\n" for kind, pin, _ in endpoints))
+        listing.write_text("".join(f"{kind} {pin} {start}\n" for kind, pin, start, _ in endpoints))
         log = args.work / f"{args.level}.{corner}.log"
         effective = folders[0] / "effective.sdc"
         if not effective.is_file():
@@ -98,7 +100,7 @@ def main():
                 words = line.split()
                 if len(words) == 4 and words[0] == "SLACK":
                     slacks[(session, words[1], words[2])] = None if words[3] == "none" else float(words[3])
-        for kind, pin, slack in endpoints:
+        for kind, pin, start, slack in endpoints:
             timed = [slacks.get((session, kind, pin)) for session in sessions]
             if None in timed:
                 faults.append(f"{corner} {kind} {pin}: not timed in every session")
