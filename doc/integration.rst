@@ -45,14 +45,16 @@ one that writes the view into the level's build folder, from where
      - The obstructions are the layout tool's merged shapes, which cover
        77% to 98% of the block on each routing layer below the supply pins.
        The supply pin layer (TopMetal1 in the partition, TopMetal2 at the top)
-       carries the straps themselves. The antenna values of the signal pins
-       come from the layout tool and were not checked by us.
+       carries the straps themselves. The antenna gate and diffusion areas of
+       the signal pins are checked against the final netlist (Reading the
+       views back). The partial metal areas come from the layout tool and
+       were not checked by us.
    * - timing model
      - ``BLOCK.slow.lib``, ``BLOCK.typ.lib``, ``BLOCK.fast.lib``
      - ``BLOCK-views``
      - one a corner, each written in a session with only that corner loaded
-     - Wire delays come from the flow's own extraction, with the same R and
-       C at every corner. The models carry no power. In the top's model the
+     - Wire delays come from the extraction at the corner's RC (see
+       Extraction). The models carry no power. In the top's model the
        partitions are their own models.
    * - netlist
      - ``BLOCK.v``
@@ -66,10 +68,11 @@ one that writes the view into the level's build folder, from where
      - Nothing. The supply pins of every cell, SRAM and partition are on the
        ports ``VDD`` and ``VSS``.
    * - parasitics
-     - ``BLOCK.slow.spef``, ``BLOCK.fast.spef``
+     - ``BLOCK.slow.spef``, ``BLOCK.typ.spef``, ``BLOCK.fast.spef``
      - ``BLOCK-extract``
-     - slow and fast, the same file
-     - R and C are nominal at both corners (see Extraction).
+     - slow at maximum RC, typical nominal, fast at minimum RC
+     - Capacitance is the nominal extraction's times 1.12 and 0.88, and
+       resistance is nominal at every corner (see Extraction).
    * - constraints
      - ``BLOCK.func.sdc``, ``BLOCK.shift.sdc``
      - none, copied from ``constraints/``
@@ -98,44 +101,53 @@ Extraction
 ~~~~~~~~~~
 
 The SPEF files are the OpenRCX extraction of the final DEF with the kit's
-rules, which ``make BLOCK-extract`` runs in OpenROAD. We chose it over the
-extraction that the flow writes at its fill stage because the project's own
-checks read it: the flat timing of the top, the RC correlation and the fits
-of the wire estimates (Wire R and C of the estimates). It can also be
-repeated with OpenROAD alone. The timing models, however, are written on the
-flow's own extraction, which is a little more pessimistic. On run
-``c15cf60`` the two compared as follows, setup in the functional mode at the
-slow corner:
+rules, which ``make BLOCK-extract`` runs in OpenROAD as a step of the flow.
+The kit's OpenRCX rules are nominal only, and sign-off's timing derives its
+corners from them: every capacitance times 1.12 at the slow corner (maximum
+RC) and times 0.88 at the fast one (minimum RC), with resistance as
+extracted. The flow does the same, so the three SPEF files differ in their
+capacitance unit alone. The timing models of each corner, the flat timing of
+the top and the project's other timing checks read the file of their corner.
+The kit also ships ``ihp-sg13g2.min.magic.rules`` and ``max``, whose
+capacitance lies about 17% from its nominal set, but sign-off does not read
+them and neither do we.
 
-.. list-table::
-   :header-rows: 1
+``make rc-agreement`` shows that this is sign-off's extraction. Each level's
+three SPEF files equal, byte for byte apart from the date line, the ones that
+sign-off extracted from the same layout. Timed again in OpenROAD on our files,
+with the constraints as sign-off read them and the same cell Liberty, the 60
+setup and hold paths of the partition's sign-off reports and the 105 of the
+top's came out within 0.0001 ns of sign-off's slack at all three corners, and
+the check fails beyond 0.005 ns. Sign-off reads the stock flow platform's copy
+of the cell Liberty, revision 0.1.3, where the flow and our checks read the
+kit's own, revision 0.1.4. On the kit's revision the same paths read up to
+0.12 ns (partition) and 0.18 ns (top) less slack, on the safe side.
 
-   * - figure
-     - ``ldc_cam``
-     - ``ldc_top``
-   * - median C, flow's / OpenRCX, nets over 20 fF
-     - 1.005
-     - 1.012
-   * - median C, flow's / OpenRCX, every net
-     - 1.066
-     - 1.062
-   * - median R, flow's / OpenRCX
-     - 0.995
-     - 0.995
-   * - setup WNS on the flow's extraction
-     - 0.226 ns
-     - 0.118 ns
-   * - setup WNS on the OpenRCX extraction
-     - 0.306 ns
-     - 0.137 ns
+The extraction that the flow writes at its route and fill stages comes from
+the layout tool's own engine, at nominal RC. The flow repairs on it, and the
+top's flow scales net delays by 1.12 late and 0.88 early to stand in for the
+corners.
 
-The slow and fast SPEF are the same nominal extraction, and so are the wires
-of the timing models, so wire R and C do not follow the corner in any view,
-and only the cells do. The kit also ships OpenRCX rules for minimum and
-maximum wires (``ihp-sg13g2.min.magic.rules`` and ``max``), which its own
-flow set-up leaves unused. We have not compared them with the nominal rules,
-so the corner SPEF files are an open item. The sign-off command scales C by
-0.88 and 1.12 at its fast and slow corners.
+Timing model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make liberty-check`` times the top at the slow and fast corners in both
+modes, once with the partition as its Liberty model, as sign-off reads it,
+and once flat as in the project's flat timing, each on the extraction at the
+corner's RC. For every pin of the four partition instances it takes the worst
+setup and hold slack of the register-to-register paths through the pin, and
+it fails where the model's slack is better than flat by more than 0.015 ns
+(``LIBERTY_BOUND``). Paths from or to a top port are left out, because their
+budgets follow the mean clock arrival of the registers, which moves when the
+partition is flat. The differences arise at the pins, where the model's
+tables are read at each instance's slews and its pin capacitance stands in
+for the partition's own wire and first gates, so they grow with the corner's
+delays. Over three routes of the top the largest was 4.5 to 5.6 ps at the
+slow corner and 2.0 to 2.3 ps at the fast one, and the bound allows close to
+three times that. A model written on the nominal extraction and read at the
+slow corner was 28 to 120 ps optimistic in every class and failed, as did
+the fast model read at the slow corner (up to 2.3 ns). The release run's
+figures are in its record.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +156,8 @@ Reading the views back
 kit's files and the handed-off partition views only. It prints one line for
 each item and ends with ``N passed, N failed``. In OpenROAD, one session
 reads the abstract and the three timing models and compares their signal
-pins. One session for each mode links the netlist, reads both SPEF files,
+pins. One session for each mode links the netlist, reads the slow and fast
+SPEF files,
 fails on a driver with loads but no parasitics, reads the mode's SDC and
 fails on any warning. The top links against the partition's handed-off LEF
 and models. The slack that these sessions print is for information only.
@@ -152,8 +165,13 @@ Then, in KLayout's Python, the check compares every file with
 ``SHA256SUMS``, tests that clock-to-output falls from the slow to the fast
 model and that each model's nominal voltage and temperature are its kit
 corner's, compares the supply netlist with the plain one instance by
-instance and finds every supply pin on ``VDD`` or ``VSS``, and reads the GDS
-for a single top cell of the LEF's size with no empty placed master.
+instance and finds every supply pin on ``VDD`` or ``VSS``, compares each
+signal pin's antenna gate and diffusion areas in the abstract with those of
+the cell pins that its net reaches in the netlist (the abstract gives the area
+joined up to each layer, and the largest counts), checks that the three SPEF
+files carry 1.12, 1 and 0.88 as their capacitance unit with the same nets,
+and reads the GDS for a single top cell of the LEF's size with no empty
+placed master.
 ``HANDOFF_CHECK_DIR`` names another folder to try it on.
 
 In the release run (commit ``513ae84``) it passed 9 of 9:
@@ -186,7 +204,9 @@ faults put in, the check failed 6 of 9: a fast model that carried the slow
 delays (clock-to-output 1.832 ns in both), a LEF without the pin
 ``pix3_eot``, an SPEF cut short (a syntax error in both modes), a filler's
 VDD pin tied to VSS in the supply netlist, and a changed technology set-up
-against its sum.
+against its sum. A second copy, with the gate area of the partition's
+``scan_en`` halved in its abstract and the fast SPEF's capacitance unit set
+back to 1, failed the partition's file check on both faults (8 of 9).
 
 Generated tables
 ~~~~~~~~~~~~~~~~

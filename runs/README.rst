@@ -147,3 +147,21 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `views at RC corners, flow as in 1.0 <rc-corners.rst>`_
+     - ldc_top
+     - flat timing
+     - -0.234 (flat), +0.029 (top alone)
+     - -11.676 (flat)
+     - +0.099 (port paths, flat)
+     -
+     -
+     - 2819.52 x 2328.48 um
+   * - `partitions balanced, corner wires <rc-corners.rst>`_
+     - ldc_top
+     - sign-off, record only failed
+     - +0.283
+     - 0
+     - +0.123, +0.112 (port paths, flat)
+     -
+     - 0
+     - 2819.52 x 2328.48 um

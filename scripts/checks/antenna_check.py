@@ -43,7 +43,7 @@ def read_markers(report):
     limits = {}
     for category in root.iter("category"):
         name = category.findtext("name")
-        limit = re.search(r"(?:=|:)\s*([0-9.]+)\.?\s*$", category.findtext("description") or "")
+        limit = re.search(r"(?:=|:)\s*([0-9]+(?:\.[0-9]+)?)\.?\s*$", category.findtext("description") or "")
         if name and limit:
             limits[name] = float(limit.group(1))
     items = root.find("items")
@@ -73,6 +73,7 @@ def main():
                         help="share of a rule's limit up to which a ratio may stand (220 for the metal rules' 200)")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--klayout", default="klayout")
+    parser.add_argument("--judge-only", action="store_true", help="judge the report of an earlier run as it stands")
     args = parser.parse_args()
 
     name = f"antenna {args.top}"
@@ -82,16 +83,19 @@ def main():
     args.work.mkdir(parents=True, exist_ok=True)
     deck = args.work / "strict.drc"
     report = args.work / f"{args.top}.lyrdb"
-    report.unlink(missing_ok=True)
-    strict_deck(args.kit_deck, deck)
-
     log = args.work / f"{args.top}.klayout.log"
-    with log.open("w") as output:
-        run = subprocess.run([args.klayout, "-b", "-r", str(deck), "-rd", f"input={args.gds.resolve()}",
-                              "-rd", f"topcell={args.top}", "-rd", f"report={report.resolve()}",
-                              "-rd", f"threads={args.threads}"], stdout=output, stderr=subprocess.STDOUT)
-    if run.returncode != 0 or not report.is_file():
-        print(f"FAIL  {name}: the deck stopped (exit {run.returncode}), see {log}")
+    if not args.judge_only:
+        report.unlink(missing_ok=True)
+        strict_deck(args.kit_deck, deck)
+        with log.open("w") as output:
+            run = subprocess.run([args.klayout, "-b", "-r", str(deck), "-rd", f"input={args.gds.resolve()}",
+                                  "-rd", f"topcell={args.top}", "-rd", f"report={report.resolve()}",
+                                  "-rd", f"threads={args.threads}"], stdout=output, stderr=subprocess.STDOUT)
+        if run.returncode != 0 or not report.is_file():
+            print(f"FAIL  {name}: the deck stopped (exit {run.returncode}), see {log}")
+            return 1
+    if not report.is_file() or not log.is_file():
+        print(f"FAIL  {name}: no report or log of the deck in {args.work}")
         return 1
     if "Executing rule Ant.i" not in log.read_text():
         print(f"FAIL  {name}: the deck did not reach its last rule, see {log}")
@@ -109,12 +113,11 @@ def main():
     over = [(rule, ratio) for rule, limit, ratio, net in markers
             if ratio is None or limit is None or ratio > args.allowance * limit]
     standing = len(markers) - len(over)
-    nets = len({net for rule, limit, ratio, net in markers})
     for rule, count in sorted(counts.items()):
         print(f"  {rule}: {count} markers")
     worst = sorted({ratio for rule, limit, ratio, net in markers if ratio is not None}, reverse=True)[:5]
     verdict = "FAIL" if over else "PASS"
-    print(f"{verdict}  {name}: {len(markers)} markers on {nets} nets, {standing} within {args.allowance:g} times "
+    print(f"{verdict}  {name}: {len(markers)} markers, {standing} within {args.allowance:g} times "
           f"their rule's limit, {len(over)} over it or without a ratio; worst ratios "
           f"{', '.join(f'{ratio:.1f}' for ratio in worst) or 'none'}")
     return 1 if over else 0
