@@ -410,8 +410,10 @@ Issue
 
 Halves
    The first pass of a frame fills half 0, and the halves alternate from pass
-   to pass. A border pass takes no half. The window of the next pass is
-   requested once the pass that last read its half has left C2.
+   to pass. A border pass takes its turn of a half too, but requests no
+   window and counts as filled at once, so it never waits for fill. The half
+   is free again when the pass leaves C2, as for any pass. The window of the
+   next pass is requested once the pass that last held its half has left C2.
 
 Word reuse
    Each lane keeps, for each bank, the address of the word it last took and
