@@ -23,16 +23,16 @@ ldc_top,bench_lane_rate_latency100_permille,610
 ldc_top,bench_lane_rate_permille,607
 ldc_top,bench_r_util_permille,927
 ldc_top,bench_rready_low_cycles,8
-ldc_top,cell_area_um2,358732
+ldc_top,cell_area_um2,359797
 ldc_top,core_area_um2,3.63938e+06
 ldc_top,die_area_um2,6.5652e+06
 ldc_top,excepted_endpoints,1860
 ldc_top,exceptions,14
-ldc_top,hold_slack_ns,0.08818
+ldc_top,hold_slack_ns,0.122521
 ldc_top,max_delays_ns,46.45
 ldc_top,period_ns,6.45
-ldc_top,power_mw,236.644
-ldc_top,setup_slack_ns,0.120922
+ldc_top,power_mw,237.714
+ldc_top,setup_slack_ns,0.283145
 ldc_top,synth_cells,14467
 ldc_top,timed_endpoints,16616
-ldc_top,wire_length_um,2.06807e+06
+ldc_top,wire_length_um,2.06731e+06
