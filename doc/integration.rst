@@ -174,7 +174,7 @@ and reads the GDS for a single top cell of the LEF's size with no empty
 placed master.
 ``HANDOFF_CHECK_DIR`` names another folder to try it on.
 
-In the release run (commit ``513ae84``) it passed 9 of 9:
+In the release run of 1.1 (commit ``f840905``) it passed 9 of 9:
 
 .. list-table::
    :header-rows: 1
@@ -186,18 +186,24 @@ In the release run (commit ``513ae84``) it passed 9 of 9:
      - 1379.52 x 986.58 um, 233 signal pins
      - 2819.52 x 2328.48 um, 467 signal pins
    * - clock-to-output median, slow / typ / fast
-     - 1.832 / 1.175 / 0.797 ns
-     - 3.049 / 1.989 / 1.385 ns
+     - 1.884 / 1.171 / 0.766 ns
+     - 3.348 / 2.110 / 1.415 ns
    * - instances, supply pins connected
      - 73,386, 146,777
-     - 46,364, 92,730
+     - 45,204, 90,410
+   * - antenna areas of the abstract as the netlist gives them
+     - 231 of 233 pins (2 reach no cell)
+     - 430 of 467 pins (37 reach no cell)
    * - setup WNS slow / hold WNS fast, func
-     - 0.306 / 0.100 ns
-     - 0.121 / 0.098 ns
+     - 0.196 / 0.087 ns
+     - 0.191 / 0.103 ns
    * - setup WNS slow / hold WNS fast, shift
-     - 12.992 / 0.100 ns
-     - 15.047 / 0.098 ns
+     - 12.867 / 0.087 ns
+     - 15.060 / 0.103 ns
 
+The clock-to-output of the slow and fast models moved from release 1.0's
+(1.832 and 0.797 ns in the partition), since they are now written on the
+extraction at the corner's RC rather than on the flow's nominal one.
 The top's figures are taken with the partitions as their models and differ
 from the flat timing of the project's checks. On a copy of the hand-off with
 faults put in, the check failed 6 of 9: a fast model that carried the slow
@@ -221,7 +227,7 @@ The reasons for the margins are kept in ``scripts/flow_tables.toml``, each
 with the value that it explains, so the generator stops when a margin
 changes and its reason does not. The reasons for removed cells are those of
 ``flow/lib/techgen.py``. The pages in ``doc/`` were written by the release
-run, commit ``513ae84``, in which both checks passed.
+run of 1.1, commit ``f840905``, in which both checks passed.
 
 Pixel interface
 ---------------

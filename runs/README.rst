@@ -165,3 +165,21 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `release 1.1 <release-1.1.rst>`_
+     - ldc_cam
+     - sign-off and release, PASS
+     - +0.324
+     - 0
+     - +0.104
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.1 <release-1.1.rst>`_
+     - ldc_top
+     - sign-off and release, PASS
+     - +0.283
+     - 0
+     - +0.123
+     -
+     - 0
+     - 2819.52 x 2328.48 um
