@@ -315,14 +315,20 @@ reset values below are taken at ``core_rst_n``.
      - 0
      - sticky, CTRL.START was written with WIDTH16 or HEIGHT16 of 0, and the
        frame did not start
+   * - 13
+     - SOURCE_ERROR
+     - 0
+     - sticky, from release 1.2: an error beat of the camera's window was
+       replaced by BORDER (AXI behaviour, Source errors)
 
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. BUSY, DONE and
-the error bits follow the partition's events within 8 cycles of
-``core_clk``, so a read right after ``CTRL.START`` can still show the state
-before it. A set and a
+the error bits of bits 8 to 12 follow the partition's events within 8 cycles
+of ``core_clk``, so a read right after ``CTRL.START`` can still show the state
+before it. SOURCE_ERROR is set on the edge on which AXI_ERRORS counts its
+beat. A set and a
 clear in one cycle leave the bit set. The camera's interrupt is pending when
 ``DONE`` and ``IRQ_EN.DONE``, or ``SLOT_EVENT`` and ``IRQ_EN.SLOT``, or any of
-bits 8 to 12 and ``IRQ_EN.ERROR`` are set.
+bits 8 to 13 and ``IRQ_EN.ERROR`` are set (bit 13 from release 1.2).
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -363,7 +369,9 @@ pending. It follows the registers about four ``cfg_clk`` cycles later.
 When configuration takes effect
    A frame uses the SIZE, MODE and BORDER values that stand at the write of
    ``CTRL.START``. Writing them while the camera is busy changes the next frame
-   only. SRC_BASE and SRC_STRIDE are read by the fetch engine for each window
+   only. The one exception, from release 1.2, is the BORDER value that
+   replaces an error beat's pixels, which is read in the cycle in which the
+   beat leaves the R slice (AXI behaviour, Source errors). SRC_BASE and SRC_STRIDE are read by the fetch engine for each window
    request, so a write during a frame moves the windows fetched after it. The
    host should not do that. The engine does not check it.
 
@@ -407,11 +415,49 @@ AXI behaviour
    its data, and ``axi_rready`` falls only while a partition's fill stream has
    no credit and the fill skid is full, never for more than 64 cycles in a
    row. A beat whose ``axi_rresp``
-   is not OKAY counts in AXI_ERRORS, sets ``GSTATUS.AXI_ERROR``, and its data
-   is used. The slave may take any number of cycles between AR and R. The
+   is not OKAY counts in AXI_ERRORS and sets ``GSTATUS.AXI_ERROR``. From
+   release 1.2 its data is not used (Source errors, below); up to release 1.1
+   it was. The slave may take any number of cycles between AR and R. The
    return store bounds the reads in flight to 256 beat pairs, which covers an
    AR-to-first-R latency of several hundred cycles at the full port rate. The
    engine works at any latency.
+
+Source errors
+   From release 1.2, an error beat is an R beat whose ``axi_rresp`` is EXOKAY,
+   SLVERR or DECERR. EXOKAY counts as an error, since the engine issues no
+   exclusive read. The camera of a beat is the camera whose window the beat's
+   burst was issued for. An error beat's eight pixels are taken as eight
+   copies of that camera's BORDER value, as it stands in the cycle in which
+   the beat leaves the return buffer's R slice, so that no output pixel is
+   computed from the data of an error beat: a kernel tap on such a pixel reads
+   BORDER. A pixel is fetched again for each pass whose window holds it, and
+   only the passes whose fetch of it had an error beat see BORDER there. The
+   same beat sets that camera's ``STATUS.SOURCE_ERROR`` on the clock edge of
+   ``core_clk`` on which AXI_ERRORS counts it. That edge can come more than 64
+   cycles after the beat's R transfer, since a beat waits in the R slice while
+   the return buffer holds. Where requests meet:
+
+   - An error beat that waits in the R slice's spare register while
+     ``axi_rready`` is low is taken, counted and marked only when it leaves the
+     slice, with its own camera and the BORDER value of that cycle.
+   - The even and the odd beat of a pair are judged apart: an error on one of
+     them replaces that row's pixels only, and the other row keeps its data.
+     This holds for the odd beat too, which passes the store by.
+   - The first beat of a span that follows another camera's span, and the
+     single beat of a one-beat span, take their own camera's BORDER and set
+     their own camera's SOURCE_ERROR, never the previous span's.
+   - Error beats of two cameras back to back each take their own camera's
+     BORDER and set their own SOURCE_ERROR; AXI_ERRORS counts each on its own
+     edge.
+   - A BORDER write that takes effect on the edge that ends the cycle in which
+     an error beat leaves the R slice is not seen by that beat, which takes the
+     old value; a beat that leaves in a later cycle takes the new one. This is
+     the exception to "When configuration takes effect": a border pass keeps
+     the value from ``CTRL.START``, an error beat does not.
+   - A write of 1 to SOURCE_ERROR in the cycle in which a beat sets it leaves
+     the bit set, as for every sticky bit.
+
+   AXI_ERRORS and ``GSTATUS.AXI_ERROR`` behave as before release 1.2.
 
 Resets
 ------

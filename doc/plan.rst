@@ -508,6 +508,22 @@ R beat costs one SRAM access. An odd beat and its partner give four quads::
 The store is a ring, so its depth bounds the reads in flight: 256 even beats
 and their partners.
 
+Error beats (from release 1.2)
+   The substitution of the interface's source errors is made where a beat
+   leaves the R slice (the beat register, with the spare register ahead of
+   it), and not at the slice's input. There the span register holds the beat's
+   own span: it loads the cycle after the previous span's last beat has left,
+   and a beat can wait in the spare register before its span is loaded. The
+   beat's camera is the span's, and its pixels are eight copies of that
+   camera's BORDER register from ``ldc_cfg_dec`` when ``axi_rresp`` was not
+   OKAY. The substituted data goes both to the store's write data (even beat)
+   and to the odd-beat register (odd beat), since an odd beat never passes the
+   store. In the same cycle the beat's camera gets a set pulse for
+   ``STATUS.SOURCE_ERROR``, on the edge on which AXI_ERRORS counts the beat.
+   The frame's own copy of BORDER inside the partition, taken at
+   ``CTRL.START``, serves border passes only. BORDER and the return buffer are
+   both on ``core_clk``, so the change adds no crossing.
+
 ``ldc_fill`` sends each partition its quads in pairs, at most one pair a
 cycle, in window order, with ``fill_last`` on the window's last pair. It keeps
 a credit counter for each partition, which starts at 16 (the depth of the
