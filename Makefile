@@ -250,6 +250,7 @@ ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
 -include flow/ldc_top/top.mk
+-include eco/eco.mk
 -include scripts/dft/dft.mk
 -include scripts/checks/checks.mk
 -include scripts/checks/liberty.mk
