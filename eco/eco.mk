@@ -109,6 +109,13 @@ eco-gds: $(ECO)/stamps/gds
 eco-extract: $(ECO)/stamps/rcx
 eco: eco-gds eco-extract
 
+# The sign-off [frozen] table with the start cells that the ECO removed,
+# committed as signoff/ldc_top_eco.frozen.toml
+.PHONY: eco-frozen
+eco-frozen: $(ECO)/stamps/eco
+	$(PYTHON) flow/ldc_top_eco/frozen_table.py $(ECO)/reports/8_eco.eco.rpt $(ECO_START)/final/ldc_top.def \
+	  signoff/ldc_top_eco.frozen.toml
+
 # The ECO's routed netlist against the patched RTL
 eco-equivalence: $(ECO)/stamps/fill
 	$(EQUIVALENCE) --tech $(TOP_TECH) --top ldc_top --rtl $(ECO_RTL) --macros $(ldc_top_MACROS) \

@@ -38,11 +38,20 @@ estimate_parasitics -global_routing
 eco::start_parasitics $::env(ECO_START_SPEF) $flow::build/8_eco.start.spef
 
 # Repair of the changed nets only: start cells, the clock tree and untouched
-# nets stay as they are
+# nets stay as they are. The new cones' long nets have weak drivers, whose
+# delay grows with the wire's capacitance, and the flow's net-delay derate of
+# the slow corner does not scale that: sign-off read span[3] to odd_beat[12]
+# 0.30 ns worse than the flow (-0.270 against +0.031 ns). So the ECO repairs
+# to a setup margin of 0.35 ns.
+set block(setup_margin,grt) 0.35
+set block(setup_margin,route) 0.30
 eco::protect_start
+flow::hook eco_opt_config
 set before [eco::cell_names]
 global_route -start_incremental
-repair_design {*}[flow::hook repair_design_args]
+# The new cones span the band, from the BORDER registers to both store
+# macros, so their long nets are cut into pieces of at most 200 um
+repair_design -max_wire_length 400 {*}[flow::hook repair_design_args]
 repair_timing -setup -setup_margin [flow::setup_margin grt] -skip_last_gasp {*}[flow::hook eco_repair_args]
 repair_timing -hold -hold_margin [flow::hold_margin] {*}[flow::hook eco_repair_args]
 eco::note_added $before

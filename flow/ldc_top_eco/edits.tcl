@@ -2,6 +2,7 @@
 
 namespace eval eco {
   variable directory [file dirname [info script]]
+  variable resized {}
   variable start {}
   variable guarded {}
   variable added {}
@@ -190,66 +191,122 @@ proc eco::sweep {} {
     if {[llength [$net getBTerms]] == 0} {
       odb::dbNet_destroy $net
       set touched [lsearch -all -inline -not -exact $touched $name]
+      lappend ::eco::destroyed $name
     }
   }
   return $swept
 }
 
-# New cells start at the mean of the pins they connect to
+# New cells are placed by relaxation: each moves to the mean of its nets'
+# centres, every net counting once and the placed pins of start cells, macros
+# and ports holding still, until the places settle. A first place comes from
+# whatever the cell connects to that is placed already.
+proc eco::net_centre {net inst positions} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach other [$net getITerms] {
+    set other_inst [$other getInst]
+    if {$other_inst eq $inst} {
+      continue
+    }
+    set name [$other_inst getName]
+    if {[dict exists $positions $name]} {
+      lassign [dict get $positions $name] x y
+    } elseif {[$other_inst getPlacementStatus] ne "NONE"} {
+      lassign [$other getAvgXY] ok x y
+      if {!$ok} {
+        continue
+      }
+    } else {
+      continue
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] ok x y
+    if {$ok} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+proc eco::relaxed_place {inst positions} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set centre [eco::net_centre $net $inst $positions]
+    if {$centre ne {}} {
+      set sum_x [expr {$sum_x + [lindex $centre 0]}]
+      set sum_y [expr {$sum_y + [lindex $centre 1]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
 proc eco::seed_locations {} {
   variable added
   set block [ord::get_db_block]
-  for {set pass 0} {$pass < 8} {incr pass} {
-    foreach name $added {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ($pass > 0 && [$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco::seeded $name])} {
-        continue
-      }
-      set sum_x 0
-      set sum_y 0
-      set count 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set other_inst [$other getInst]
-          if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
-            continue
-          }
-          lassign [$other getAvgXY] ok x y
-          if {$ok} {
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-          }
-        }
-        foreach bterm [$net getBTerms] {
-          lassign [$bterm getFirstPinLocation] ok x y
-          if {$ok} {
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-          }
-        }
-      }
-      if {$count > 0} {
-        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $inst setPlacementStatus PLACED
-        dict set ::eco::seeded $name 1
-      }
-    }
-  }
+  set cells {}
   foreach name $added {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [$inst getPlacementStatus] eq "NONE"} {
-      error "eco: no place for $name"
+      lappend cells $inst
     }
   }
+  set positions [dict create]
+  for {set pass 0} {$pass < 60} {incr pass} {
+    set shift 0.0
+    foreach inst $cells {
+      set place [eco::relaxed_place $inst $positions]
+      if {$place eq {}} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict exists $positions $name]} {
+        lassign [dict get $positions $name] x y
+        set shift [expr {max($shift, abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]))}]
+      } else {
+        set shift 1e9
+      }
+      dict set positions $name $place
+    }
+    if {$shift < 1000} {
+      break
+    }
+  }
+  foreach inst $cells {
+    set name [$inst getName]
+    if {![dict exists $positions $name]} {
+      error "eco: no place for $name"
+    }
+    lassign [dict get $positions $name] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "FLOW eco placed [llength $cells] new cells after $pass relaxation passes"
 }
+
 set ::eco::seeded [dict create]
 set ::eco::registers {}
+set ::eco::destroyed {}
 
 # Start cells stay where they are while new ones are legalized
 proc eco::freeze_start {} {
@@ -306,17 +363,28 @@ proc eco::protect_start {} {
 proc eco::cell_names {} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set names [$inst getName] 1
+    dict set names [$inst getName] [[$inst getMaster] getName]
   }
   return $names
 }
 
 proc eco::note_added {before} {
   variable added
+  set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} {
+    set new [expr {![dict exists $before $name]}]
+    if {!$new && [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend ::eco::resized $name
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          eco::touch [$iterm getNet]
+        }
+      }
+    }
+    if {$new} {
       lappend added $name
+      incr count
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
           eco::touch [$iterm getNet]
@@ -324,6 +392,7 @@ proc eco::note_added {before} {
       }
     }
   }
+  return $count
 }
 
 # Wires of every net whose pins changed, or whose cells were placed anew
@@ -401,10 +470,53 @@ proc eco::report {stage} {
 proc eco::start_parasitics {spef filtered} {
   variable touched
   set list [open $filtered.nets w]
-  foreach name $touched {
+  foreach name [concat $touched $::eco::destroyed] {
     puts $list $name
   }
   close $list
   puts [exec python3 $::eco::directory/../lib/spef_filter.py $spef $filtered.nets $filtered]
   read_spef $filtered
+}
+
+# A later stage takes the start cells and the nets that the ECO touched from
+# the dont-touch marks of the ECO stage, which the database keeps
+proc eco::recall_start {} {
+  variable start
+  variable touched
+  set start [dict create]
+  set touched {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+      lappend touched [$net getName]
+    }
+  }
+}
+
+# Extraction with the kit's rules, read as sign-off reads it: capacitance
+# 12% up at the slow corner and 12% down at the fast one, with no net derate
+proc eco::corner_parasitics {prefix} {
+  global tech
+  extract_parasitics -ext_model_file $tech(rcx_rules)
+  write_spef $prefix.typ.spef
+  set in [open $prefix.typ.spef]
+  set text [read $in]
+  close $in
+  if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    error "eco: no '*C_UNIT 1 PF' line in $prefix.typ.spef"
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set out [open $prefix.$corner.spef w]
+    puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $out
+    read_spef -corner $corner $prefix.$corner.spef
+  }
+  set_timing_derate -early -net_delay 1.0
+  set_timing_derate -late -net_delay 1.0
 }

@@ -318,6 +318,8 @@ def main():
     parser.add_argument("--scan-pins", nargs=2, default=["SCD", "SCE"], metavar=("DATA", "ENABLE"))
     parser.add_argument("--inserted-ports", nargs="*", default=[],
                         help="patterns of output ports that layout rewires (scan outputs), not compared")
+    parser.add_argument("--max-fanout", type=int, default=8,
+                        help="a new register joins clock, reset and scan enable nets with fewer loads")
     parser.add_argument("--vectors", type=int, default=32768)
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--edits", required=True, help="Tcl file of edits to write")
@@ -465,7 +467,8 @@ def main():
         return nets[net]
 
     # A new register takes clock, reset and scan enable from the register with
-    # the nearest name on the same clock and reset, and follows it in its chain
+    # the nearest name on the same clock and reset whose nets have room for
+    # one more load, and follows it in its chain
     def mate(inst):
         clock = new_words.of(new.conns[inst]["CLK"])
         reset = new_words.of(new.conns[inst]["RESET_B"]) if "RESET_B" in new.conns[inst] else None
@@ -476,6 +479,8 @@ def main():
             if routed_words.of(pins["CLK"]) != clock:
                 continue
             if reset is not None and ("RESET_B" not in pins or routed_words.of(pins["RESET_B"]) != reset):
+                continue
+            if any(len(routed.loads[pins[p]]) >= args.max_fanout for p in ("CLK", "RESET_B", enable_pin) if p in pins):
                 continue
             successors = [(i, p) for i, p in routed.loads[pins["Q"]] if p == data_pin]
             if len(successors) != 1 or routed.conns[successors[0][0]].get("CLK") != pins["CLK"]:
