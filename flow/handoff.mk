@@ -21,21 +21,23 @@ $(1)-supply-netlist: $(BUILD)/$(1)/stamps/views-supply
 endef
 
 # One folder a level, with the files named as the chip team gets them
-# (SOURCE=NAME), a SPEF for each RC corner among them
+# (SOURCE=NAME), a SPEF for each RC corner among them. Each level's files come
+# from the layout that the checks judge (LEVEL_LAYOUT), so with TOP_LAYOUT
+# naming the ECO's folder the top's hand-off holds the ECO's views.
 define block_handoff
 $(1)_HANDOFF_FILES := \
-  $(BUILD)/$(1)/final/$(1).gds=$(1).gds \
-  $(BUILD)/$(1)/views/$(1).lef=$(1).lef \
-  $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1).$(corner).lib=$(1).$(corner).lib) \
-  $(BUILD)/$(1)/final/$(1).v=$(1).v \
-  $(BUILD)/$(1)/views/$(1).supply.v=$(1).supply.v \
-  $(foreach corner,slow typ fast,$(BUILD)/$(1)/rcx/$(1).$(corner).spef=$(1).$(corner).spef) \
+  $$($(1)_LAYOUT)/final/$(1).gds=$(1).gds \
+  $$($(1)_LAYOUT)/views/$(1).lef=$(1).lef \
+  $(foreach corner,slow typ fast,$$($(1)_LAYOUT)/views/$(1).$(corner).lib=$(1).$(corner).lib) \
+  $$($(1)_LAYOUT)/final/$(1).v=$(1).v \
+  $$($(1)_LAYOUT)/views/$(1).supply.v=$(1).supply.v \
+  $(foreach corner,slow typ fast,$$($(1)_LAYOUT)/rcx/$(1).$(corner).spef=$(1).$(corner).spef) \
   $(foreach mode,func shift,constraints/$(1).$(mode).sdc=$(1).$(mode).sdc)
 $(1)_HANDOFF_SOURCES := $$(sort $$(foreach file,$$($(1)_HANDOFF_FILES),$$(firstword $$(subst =, ,$$(file)))))
 $(1)_HANDOFF_NAMES := $$(foreach file,$$($(1)_HANDOFF_FILES),$$(lastword $$(subst =, ,$$(file)))) SHA256SUMS
 
-$(HANDOFF)/stamps/$(1): $(BUILD)/$(1)/stamps/gds $(addprefix $(BUILD)/$(1)/stamps/views-,lef slow typ fast supply) \
-    $(BUILD)/$(1)/stamps/rcx constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+$(HANDOFF)/stamps/$(1): $$($(1)_LAYOUT)/stamps/gds $$(addprefix $$($(1)_LAYOUT)/stamps/views-,lef slow typ fast supply) \
+    $$($(1)_LAYOUT)/stamps/rcx constraints/$(1).func.sdc constraints/$(1).shift.sdc \
     flow/lib/handoff.py flow/lib/stamp.py $$(call missing,$$(addprefix $(HANDOFF)/$(1)/,$$($(1)_HANDOFF_NAMES)))
 	@mkdir -p $$(@D)
 	@$(STAMP) $$@ --inputs flow/lib/handoff.py $$($(1)_HANDOFF_SOURCES) \
@@ -47,6 +49,32 @@ $(1)-handoff: $(HANDOFF)/stamps/$(1)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call supply_netlist,$(level))))
+
+# Views of another top layout (TOP_LAYOUT), such as the ECO's, written by the
+# same scripts on its own database and extraction
+ifneq ($(TOP_OTHER_LAYOUT),)
+$(TOP_LAYOUT)/stamps/views-lef: $(TOP_LAYOUT)/stamps/fill flow/lib/abstract.tcl $(ldc_top_COMMON) \
+    $(call missing,$(TOP_LAYOUT)/views/ldc_top.lef)
+	@$(STAMP) $@ --inputs $(filter-out FORCE,$^) --outputs $(TOP_LAYOUT)/views/ldc_top.lef --log $(TOP_LAYOUT)/logs/views-lef.log -- \
+	  env $(TOP_LAYOUT_ENV) $(LAYOUT) flow/lib/abstract.tcl
+	@grep -h '^FLOW ' $(TOP_LAYOUT)/logs/views-lef.log || true
+
+$(TOP_LAYOUT)/stamps/views-slow $(TOP_LAYOUT)/stamps/views-typ $(TOP_LAYOUT)/stamps/views-fast: \
+    $(TOP_LAYOUT)/stamps/views-%: $(TOP_LAYOUT)/stamps/fill $(TOP_LAYOUT)/stamps/rcx flow/lib/timing_model.tcl \
+    $(ldc_top_COMMON) $(call missing,$(foreach corner,slow typ fast,$(TOP_LAYOUT)/views/ldc_top.$(corner).lib))
+	@$(STAMP) $@ --inputs $(filter-out FORCE,$^) --settings FLOW_CORNER=$* \
+	  --outputs $(TOP_LAYOUT)/views/ldc_top.$*.lib --log $(TOP_LAYOUT)/logs/views-$*.log -- \
+	  env $(TOP_LAYOUT_ENV) FLOW_CORNER=$* FLOW_SPEF=$(abspath $(TOP_LAYOUT)/rcx/ldc_top.$*.spef) \
+	  $(LAYOUT) flow/lib/timing_model.tcl
+	@grep -h '^FLOW ' $(TOP_LAYOUT)/logs/views-$*.log || true
+
+$(TOP_LAYOUT)/stamps/views-supply: $(TOP_LAYOUT)/stamps/fill flow/lib/supply_netlist.tcl $(ldc_top_COMMON) \
+    $(call missing,$(TOP_LAYOUT)/views/ldc_top.supply.v)
+	@$(STAMP) $@ --inputs $(filter-out FORCE,$^) --outputs $(TOP_LAYOUT)/views/ldc_top.supply.v \
+	  --log $(TOP_LAYOUT)/logs/views-supply.log -- \
+	  env $(TOP_LAYOUT_ENV) $(LAYOUT) flow/lib/supply_netlist.tcl
+	@grep -h '^FLOW ' $(TOP_LAYOUT)/logs/views-supply.log || true
+endif
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call block_handoff,$(level))))
 
 # Technology set-up: the kit's, the top's kit set-up with its own fit, and
@@ -69,7 +97,7 @@ handoff: $(addprefix $(HANDOFF)/stamps/,$(HANDOFF_LEVELS) tech)
 # it on.
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
 HANDOFF_CHECK_PARTS := views func shift
-HANDOFF_CHECK_LOGS := $(BUILD)/checks/handoff
+HANDOFF_CHECK_LOGS := $(CHECKS_OUT)/handoff
 
 .PHONY: handoff-check
 handoff-check: $(if $(filter $(HANDOFF),$(HANDOFF_CHECK_DIR)),handoff)
@@ -102,8 +130,8 @@ handoff-check: $(if $(filter $(HANDOFF),$(HANDOFF_CHECK_DIR)),handoff)
 RUN ?= $(shell git describe --always --dirty 2>/dev/null)
 
 .PHONY: doc-tables
-doc-tables: $(BUILD)/ldc_top/stamps/fill $(foreach level,$(CHECKS_LEVELS),$(BUILD)/$(level)/stamps/rcx)
-	$(PYTHON) scripts/pin_order.py --def $(BUILD)/ldc_top/final/ldc_top.def --run "$(RUN)" --output doc/pin_order.rst
+doc-tables: $(TOP_LAYOUT)/stamps/fill $(foreach level,$(CHECKS_LEVELS),$($(level)_LAYOUT)/stamps/rcx)
+	$(PYTHON) scripts/pin_order.py --def $(TOP_LAYOUT)/final/ldc_top.def --run "$(RUN)" --output doc/pin_order.rst
 	@$(foreach level,$(CHECKS_LEVELS), \
 	  $(MAKE) --no-print-directory -s $(level)-margin-check || true; \
 	  $(PYTHON) scripts/checks/rc_correlation.py --level $(level) --tech $($(level)_CHECK_TECH) \

@@ -2,8 +2,14 @@
 
 set results {}
 
+# CHECK_SKIP names items that another run of this check judges, with the
+# reason in CHECK_SKIP_REASON
 proc check {name ok detail} {
   global results
+  if {[info exists ::env(CHECK_SKIP)] && $name in $::env(CHECK_SKIP)} {
+    puts [format "%-5s %-22s %s; not judged here: %s" SKIP $name $detail $::env(CHECK_SKIP_REASON)]
+    return
+  }
   lappend results $ok
   puts [format "%-5s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
 }

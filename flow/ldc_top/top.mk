@@ -10,6 +10,27 @@ ldc_top_CLOCKS := core_clk cfg_clk
 ldc_top_SCAN_OUTPUTS := scan_out
 ldc_top_TEST_CONSTANTS := scan_en=0 test_mode=0
 
+# Layout that the check rules judge: the release top, or another folder laid
+# out as it is, such as the ECO's (TOP_LAYOUT=build/ldc_top_eco). The block
+# macros below take these defaults.
+TOP_LAYOUT ?= $(BUILD)/ldc_top
+TOP_OTHER_LAYOUT := $(filter-out $(abspath $(BUILD)/ldc_top),$(abspath $(TOP_LAYOUT)))
+TOP_LAYOUT_ENV = $(subst BLOCK_BUILD=$(abspath $(BUILD)/ldc_top),BLOCK_BUILD=$(abspath $(TOP_LAYOUT)),$(ldc_top_ENV))
+ldc_top_CHECK_DEF ?= $(TOP_LAYOUT)/final/ldc_top.def
+ldc_top_CHECK_NETLIST ?= $(TOP_LAYOUT)/final/ldc_top.v
+ldc_top_CHECK_SPEF ?= $(TOP_LAYOUT)/10_fill.spef
+ldc_top_CHECK_DRC ?= $(TOP_LAYOUT)/reports/9_route.drc.rpt
+
+# The floorplan check reads the placed top. An ECO's layout keeps no
+# placement stage, so its final DEF is checked instead.
+ifeq ($(TOP_OTHER_LAYOUT),)
+TOP_PLACED_STAMP := $(BUILD)/ldc_top/stamps/place
+ldc_top_PLACED_DEF ?= $(BUILD)/ldc_top/6_place.def
+else
+TOP_PLACED_STAMP := $(TOP_LAYOUT)/stamps/fill
+ldc_top_PLACED_DEF ?= $(TOP_LAYOUT)/final/ldc_top.def
+endif
+
 # Partition views, made by make ldc_cam-views
 CAM_VIEWS := $(BUILD)/ldc_cam/views
 CAM_VIEW_FILES := $(CAM_VIEWS)/ldc_cam.lef $(CAM_VIEWS)/ldc_cam.slow.lib $(CAM_VIEWS)/ldc_cam.typ.lib \
@@ -73,22 +94,35 @@ $(eval $(call block_checks,ldc_top))
 TECH := $(KIT_TECH)
 
 # Floorplan, pin, layer and scan checks on the placed top (ldc_top_PLACED_DEF names another)
-ldc_top_PLACED_DEF ?= $(BUILD)/ldc_top/6_place.def
-
+# Another layout's final DEF carries the clock tree and the repairs, so its
+# band utilization is no placement figure: that item is judged on the start's
+# placed DEF, which the ECO keeps, and every other item on the final DEF.
 .PHONY: ldc_top-check-floorplan
-ldc_top-check-floorplan: $(BUILD)/ldc_top/stamps/place
+ldc_top-check-floorplan: $(TOP_PLACED_STAMP)
 	env TECH_SETUP=$(abspath $(TOP_TECH)) CHECK_BLOCK_DIR=$(abspath flow/ldc_top) \
 	  CHECK_DEF=$(abspath $(ldc_top_PLACED_DEF)) CHECK_LIMITS=$(abspath signoff/ldc_top.limits.toml) \
+	  $(if $(TOP_OTHER_LAYOUT),CHECK_SKIP=utilization CHECK_SKIP_REASON="a placement figure that is judged on the start's placed DEF") \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/ldc_top/check_floorplan.tcl
+ifneq ($(TOP_OTHER_LAYOUT),)
+	env TECH_SETUP=$(abspath $(TOP_TECH)) CHECK_BLOCK_DIR=$(abspath flow/ldc_top) \
+	  CHECK_DEF=$(abspath $(BUILD)/ldc_top/6_place.def) CHECK_LIMITS=$(abspath signoff/ldc_top.limits.toml) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/ldc_top/check_floorplan.tcl
+endif
 
-# TopMetal2 spacing (TM2.bR) on the grid and on the final layout
+# TopMetal2 spacing (TM2.bR) on the grid and on the final layout. An ECO
+# keeps the grid of the release top that it starts from, which was checked
+# with that layout, so only its final DEF is checked.
+ifeq ($(TOP_OTHER_LAYOUT),)
 ldc_top_TM2_DEFS ?= $(BUILD)/ldc_top/3_pdn.def $(BUILD)/ldc_top/final/ldc_top.def
+else
+ldc_top_TM2_DEFS ?= $(TOP_LAYOUT)/final/ldc_top.def
+endif
 
 .PHONY: ldc_top-check-tm2
-ldc_top-check-tm2: $(BUILD)/ldc_top/stamps/fill
+ldc_top-check-tm2: $(TOP_LAYOUT)/stamps/fill
 	@status=0; \
 	for def in $(ldc_top_TM2_DEFS); do \
-	  log=$(BUILD)/ldc_top/logs/check_tm2.$$(basename $$def .def).log; \
+	  log=$(TOP_LAYOUT)/logs/check_tm2.$$(basename $$def .def).log; \
 	  env TECH_SETUP=$(abspath $(TOP_TECH)) CHECK_DEF=$$def \
 	    $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/ldc_top/check_tm2.tcl > $$log 2>&1 || status=1; \
 	  grep -h '^check_tm2' $$log || { echo "check_tm2: no result for $$def, see $$log"; status=1; }; \
@@ -96,7 +130,16 @@ ldc_top-check-tm2: $(BUILD)/ldc_top/stamps/fill
 	exit $$status
 ldc_top-flow-check: ldc_top-check-tm2
 
-pictures:: $(BUILD)/ldc_top/ldc_top.png
+# Picture of another layout, drawn as the block macros draw the release top
+ifneq ($(TOP_OTHER_LAYOUT),)
+$(TOP_LAYOUT)/ldc_top.png: $(TOP_LAYOUT)/stamps/fill flow/lib/picture.tcl
+	env $(TOP_LAYOUT_ENV) PICTURE_DEF=$(abspath $(TOP_LAYOUT)/final/ldc_top.def) PICTURE_OUT=$(abspath $@) \
+	  PICTURE_BYTES=300000 QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/lib/picture.tcl \
+	  > $(TOP_LAYOUT)/logs/picture.log 2>&1 || { tail -5 $(TOP_LAYOUT)/logs/picture.log; exit 1; }
+	@grep -h '^FLOW ' $(TOP_LAYOUT)/logs/picture.log
+endif
+
+pictures:: $(TOP_LAYOUT)/ldc_top.png
 	cp $< doc/ldc_top.png
 
 .PHONY: clean-ldc_top

@@ -1,6 +1,8 @@
 # Checks of the finished layouts beyond sign-off, included by the Makefile
 
-CHECKS_OUT ?= $(BUILD)/checks
+# Results on another top layout go beside it, so that a power grid log kept
+# from one layout never stands for another
+CHECKS_OUT ?= $(if $(TOP_OTHER_LAYOUT),$(TOP_LAYOUT)/checks,$(BUILD)/checks)
 CHECKS_LEVELS := ldc_cam ldc_top
 CHECKS_MODES ?= func shift
 CHECKS_CORNERS ?= slow typ fast
@@ -16,17 +18,29 @@ SIGNOFF_CELL_LIBS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 ldc_cam_CHECK_TECH := $(TECH)
 ldc_top_CHECK_TECH := $(TOP_TECH)
 
+# Folder and environment of the layout judged at each level (TOP_LAYOUT, in
+# the top's rules), and the sign-off run that rc-agreement compares with. The
+# sign-off configuration of a top layout is named after its folder
+# (ldc_top_eco for the ECO's).
+ldc_cam_LAYOUT := $(BUILD)/ldc_cam
+ldc_top_LAYOUT := $(TOP_LAYOUT)
+ldc_cam_LAYOUT_ENV = $(ldc_cam_ENV)
+ldc_top_LAYOUT_ENV = $(TOP_LAYOUT_ENV)
+ldc_cam_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/ldc_cam
+ldc_top_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(notdir $(TOP_LAYOUT))
+
 # Checks of one level: $(call level_checks,BLOCK)
 # They read the flow's OpenRCX extraction (make BLOCK-extract): the wire
 # checks the nominal one, timing the one at its corner's RC.
 define level_checks
-$(1)_CHECK_RCX ?= $(BUILD)/$(1)/rcx/$(1).typ.spef
-$(1)_CHECK_RCX_SLOW ?= $(BUILD)/$(1)/rcx/$(1).slow.spef
+$(1)_CHECK_RCX ?= $$($(1)_LAYOUT)/rcx/$(1).typ.spef
+$(1)_CHECK_RCX_SLOW ?= $$($(1)_LAYOUT)/rcx/$(1).slow.spef
 $(1)_CHECK_LEF ?= $$(shell sed -n 's/^set tech(tech_lef) //p' $$($(1)_CHECK_TECH))
-$(1)_CHECK_ENV := $$($(1)_ENV) BLOCK_SDC=$$(abspath $(CHECKS_SDC_DIR)/$(1).func.sdc) FLOW_CORNER=slow
+$(1)_CHECK_ENV := $$($(1)_LAYOUT_ENV) BLOCK_SDC=$$(abspath $(CHECKS_SDC_DIR)/$(1).func.sdc) FLOW_CORNER=slow
+$(1)_START_ENV := $$($(1)_ENV) BLOCK_SDC=$$(abspath $(CHECKS_SDC_DIR)/$(1).func.sdc) FLOW_CORNER=slow
 
 .PHONY: $(1)-rc-correlation $(1)-rcfit $(1)-margin-check $(1)-em-check $(1)-rc-agreement
-$(1)-rc-correlation: $(BUILD)/$(1)/stamps/rcx
+$(1)-rc-correlation: $$($(1)_LAYOUT)/stamps/rcx
 	@$(PYTHON) scripts/checks/rc_correlation.py --level $(1) --tech $$($(1)_CHECK_TECH) \
 	  --def $$($(1)_CHECK_DEF) --spef $$($(1)_CHECK_RCX) --min-length $(RC_MIN_LENGTH) --min-nets $(RC_MIN_NETS)
 
@@ -34,32 +48,37 @@ $(1)-rc-correlation: $(BUILD)/$(1)/stamps/rcx
 # extraction and those of earlier routes (RCFIT_ROUTES, pairs of
 # "--def FILE --spef FILE"); it is adopted by committing it, and the level
 # is then rebuilt
-$(1)-rcfit: $(BUILD)/$(1)/stamps/rcx
+$(1)-rcfit: $$($(1)_LAYOUT)/stamps/rcx
 	$(PYTHON) flow/lib/rcfit.py --def $$($(1)_CHECK_DEF) --spef $$($(1)_CHECK_RCX) $$(RCFIT_ROUTES) \
 	  --tech $$($(1)_CHECK_TECH) --output flow/$(1)/rc_fit.tcl
 
 # Setup slack at the slow corner in the functional mode: the placement and
 # clock tree stages on their own estimates, the final layout on the extraction
-# at maximum RC
-$(1)-margin-check: $(BUILD)/$(1)/stamps/rcx
-	@for stage in 6_place 7_cts 10_fill; do \
-	  spef=; [ $$$$stage = 10_fill ] && spef=$$(abspath $$($(1)_CHECK_RCX_SLOW)); \
-	  env $$($(1)_CHECK_ENV) CHECK_STAGE=$$$$stage CHECK_SPEF=$$$$spef \
+# at maximum RC. An ECO's layout has no such stages, so they are read from
+# the release layout that it starts from, and only the final one is its own.
+$(1)-margin-check: $$($(1)_LAYOUT)/stamps/rcx
+	@mkdir -p $(CHECKS_OUT)/$(1)
+	@for stage in 6_place 7_cts; do \
+	  env $$($(1)_START_ENV) CHECK_STAGE=$$$$stage CHECK_SPEF= \
 	    $(LAYOUT) scripts/checks/stage_slack.tcl > $(CHECKS_OUT)/$(1)/slack.$$$$stage.log 2>&1 \
 	    || { echo "FAIL  margin-check $(1): $$$$stage did not finish, see $(CHECKS_OUT)/$(1)/slack.$$$$stage.log"; exit 1; }; \
 	done
+	@env $$($(1)_CHECK_ENV) CHECK_STAGE=10_fill CHECK_SPEF=$$(abspath $$($(1)_CHECK_RCX_SLOW)) \
+	  $(LAYOUT) scripts/checks/stage_slack.tcl > $(CHECKS_OUT)/$(1)/slack.10_fill.log 2>&1 \
+	  || { echo "FAIL  margin-check $(1): 10_fill did not finish, see $(CHECKS_OUT)/$(1)/slack.10_fill.log"; exit 1; }
 	@$(PYTHON) scripts/checks/margin_check.py --level $(1) --extracted $(CHECKS_OUT)/$(1)/slack.10_fill.log \
 	  $(CHECKS_OUT)/$(1)/slack.6_place.log $(CHECKS_OUT)/$(1)/slack.7_cts.log
 
 # The flow's extraction at each corner against sign-off's timing: the paths
 # of the level's sign-off reports timed again on the flow's SPEF
-$(1)-rc-agreement: $(BUILD)/$(1)/stamps/rcx
-	@env $$($(1)_CHECK_ENV) PNR_HOOKS= CHECK_DEF=$$(abspath $$($(1)_CHECK_DEF)) $(PYTHON) scripts/checks/rc_agreement.py --level $(1) --signoff $(SIGNOFF_OUT)/$(1) \
-	  --spef $$(abspath $(BUILD)/$(1)/rcx/$(1)) --timer "$(OPENROAD_RUN)" --work $(CHECKS_OUT)/$(1)/agreement \
+$(1)-rc-agreement: $$($(1)_LAYOUT)/stamps/rcx
+	@env $$($(1)_CHECK_ENV) PNR_HOOKS= CHECK_DEF=$$(abspath $$($(1)_CHECK_DEF)) $(PYTHON) scripts/checks/rc_agreement.py --level $(1) --signoff $$($(1)_SIGNOFF_RUN) \
+	  --spef $$(abspath $$($(1)_LAYOUT)/rcx/$(1)) --timer "$(OPENROAD_RUN)" --work $(CHECKS_OUT)/$(1)/agreement \
 	  --bound $(RC_AGREEMENT_BOUND) --cell-lib-dir $(SIGNOFF_CELL_LIBS)
 
 # Power, drop and supply currents
-$(CHECKS_OUT)/$(1)/power_grid.log: $(BUILD)/$(1)/stamps/rcx scripts/checks/power_grid.tcl
+$(CHECKS_OUT)/$(1)/power_grid.log: $$($(1)_LAYOUT)/stamps/rcx scripts/checks/power_grid.tcl
+	@mkdir -p $$(@D)
 	@env $$($(1)_CHECK_ENV) CHECK_SPEF=$$(abspath $$($(1)_CHECK_RCX)) CHECK_OUT=$$(abspath $(CHECKS_OUT)/$(1)) \
 	  $$(CHECK_PARTITION_POWER) $(LAYOUT) scripts/checks/power_grid.tcl > $$@.session 2>&1 && mv $$@.session $$@ \
 	  || { tail -3 $$@.session; echo "FAIL  em-check $(1): the power grid session failed, see $$@.session"; exit 1; }
@@ -89,10 +108,10 @@ rc-correlation margin-check em-check rc-agreement:
 # Flat timing of the top with the partitions' netlists and extraction, one
 # session for each mode and corner, each at its corner's RC. FLAT_TOP_RCX and
 # FLAT_PART_RCX name the extractions without the corner and suffix.
-FLAT_TOP_RCX ?= $(BUILD)/ldc_top/rcx/ldc_top
+FLAT_TOP_RCX ?= $(TOP_LAYOUT)/rcx/ldc_top
 FLAT_PART_RCX ?= $(BUILD)/ldc_cam/rcx/ldc_cam
 .PHONY: flat-timing
-flat-timing: $(BUILD)/ldc_cam/stamps/rcx $(BUILD)/ldc_top/stamps/rcx
+flat-timing: $(BUILD)/ldc_cam/stamps/rcx $(TOP_LAYOUT)/stamps/rcx
 	@mkdir -p $(CHECKS_OUT)/flat
 	@status=0; \
 	for mode in $(CHECKS_MODES); do \
@@ -118,10 +137,11 @@ ANTENNA_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/ant
 ANTENNA_THREADS ?= 2
 KLAYOUT ?= klayout
 ldc_cam_ANTENNA_GDS ?= $(BUILD)/ldc_cam/final/ldc_cam.gds
-ldc_top_ANTENNA_GDS ?= $(BUILD)/ldc_top/final/ldc_top.gds
+ldc_top_ANTENNA_GDS ?= $(TOP_LAYOUT)/final/ldc_top.gds
 
 .PHONY: antenna-check $(addsuffix -antenna-check,$(CHECKS_LEVELS))
-$(foreach level,$(CHECKS_LEVELS),$(level)-antenna-check): %-antenna-check: $(BUILD)/%/stamps/gds
+$(foreach level,$(CHECKS_LEVELS),$(eval $(level)-antenna-check: $($(level)_LAYOUT)/stamps/gds))
+$(foreach level,$(CHECKS_LEVELS),$(level)-antenna-check): %-antenna-check:
 	@$(PYTHON) scripts/checks/antenna_check.py --gds $($*_ANTENNA_GDS) --top $* --kit-deck $(ANTENNA_DECK) \
 	  --work $(CHECKS_OUT)/antenna/$* --allowance $(ANTENNA_ALLOWANCE) --threads $(ANTENNA_THREADS) --klayout $(KLAYOUT)
 

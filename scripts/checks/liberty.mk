@@ -4,7 +4,7 @@ LIBERTY_OUT ?= $(CHECKS_OUT)/liberty
 LIBERTY_MODES ?= func shift
 LIBERTY_CORNERS ?= slow fast
 LIBERTY_BOUND ?= 0.015
-LIBERTY_TOP_RCX ?= $(BUILD)/ldc_top/rcx/ldc_top
+LIBERTY_TOP_RCX ?= $(TOP_LAYOUT)/rcx/ldc_top
 LIBERTY_PART_RCX ?= $(BUILD)/ldc_cam/rcx/ldc_cam
 
 # LIBERTY_MODEL_slow (or _typ, _fast) names another partition model for that
@@ -22,7 +22,7 @@ LIBERTY_INPUTS = $(ldc_top_CHECK_NETLIST) $(ldc_cam_CHECK_NETLIST) \
 # One session for each mode, corner and view: the top with the partition as
 # its model and with its netlist, each at the corner's RC
 .PHONY: liberty-check
-liberty-check: $(BUILD)/ldc_cam/stamps/rcx $(BUILD)/ldc_top/stamps/rcx \
+liberty-check: $(BUILD)/ldc_cam/stamps/rcx $(TOP_LAYOUT)/stamps/rcx \
     $(addprefix $(BUILD)/ldc_cam/stamps/views-,$(LIBERTY_CORNERS))
 	@mkdir -p $(LIBERTY_OUT)
 	@rm -f $(LIBERTY_OUT)/*.table

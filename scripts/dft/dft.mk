@@ -11,7 +11,7 @@ DFT_SCAN_FILES := scripts/dft/scan_sim.sh scripts/dft/scan_chains.py scripts/dft
 
 # Netlists to simulate; another file can be named to try the check on it
 ldc_cam_SCAN_NETLIST ?= $(BUILD)/ldc_cam/final/ldc_cam.v
-ldc_top_SCAN_NETLIST ?= $(BUILD)/ldc_top/final/ldc_top.v
+ldc_top_SCAN_NETLIST ?= $(TOP_LAYOUT)/final/ldc_top.v
 ldc_top_SCAN_BLOCK ?= $(BUILD)/ldc_cam/final/ldc_cam.v
 
 .PHONY: ldc_cam-scan-sim ldc_top-scan-sim xcheck
@@ -25,7 +25,7 @@ ldc_cam-scan-sim: $(BUILD)/ldc_cam/stamps/fill $(DFT_SCAN_FILES)
 	  bash scripts/dft/scan_sim.sh
 
 # The camera chains run through the partition's own netlist
-ldc_top-scan-sim: $(BUILD)/ldc_top/stamps/fill $(BUILD)/ldc_cam/stamps/fill $(DFT_SCAN_FILES)
+ldc_top-scan-sim: $(TOP_LAYOUT)/stamps/fill $(BUILD)/ldc_cam/stamps/fill $(DFT_SCAN_FILES)
 	@env SCAN_TOP=ldc_top SCAN_NETLIST=$(ldc_top_SCAN_NETLIST) SCAN_OUT=$(DFT_BUILD)/ldc_top \
 	  SCAN_BLOCKS=ldc_cam=$(ldc_top_SCAN_BLOCK) \
 	  SCAN_LIBERTY=$(DFT_LIBERTY) SCAN_CLOCKS="core_clk cfg_clk" SCAN_RESETS="core_rst_n cfg_rst_n" \
@@ -34,10 +34,20 @@ ldc_top-scan-sim: $(BUILD)/ldc_top/stamps/fill $(BUILD)/ldc_cam/stamps/fill $(DF
 	  SCAN_SIMULATE="$(SIMULATE)" \
 	  bash scripts/dft/scan_sim.sh
 
-# Four-state reset check of the whole RTL, with the kit's SRAM and cell models
-XCHECK_RTL ?= $(sort $(ldc_top_RTL) $(ldc_cam_RTL))
+# Four-state reset check of the whole RTL, with the kit's SRAM and cell models.
+# TOP_RTL is the top's RTL: the release's, or the ECO's patched copy when the
+# checks judge the ECO's layout.
+TOP_RTL ?= $(if $(and $(ECO),$(filter $(abspath $(ECO)),$(abspath $(TOP_LAYOUT)))),$(ECO_RTL),$(ldc_top_RTL))
+# Files that both levels read (the clock gate) are taken from TOP_RTL alone.
+XCHECK_RTL ?= $(sort $(TOP_RTL) $(filter-out $(addprefix %/,$(notdir $(TOP_RTL))),$(ldc_cam_RTL)))
 XCHECK_MODELS := $(addprefix $(DFT_SRAM)/RM_IHPSG13_1P_,256x64_c2_bm_bist.v 256x48_c2_bm_bist.v 256x32_c2_bm_bist.v) \
   $(DFT_SRAM_CORE) $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+# The ECO's copy of the sources is written by its own stamp
+XCHECK_ECO_RTL := $(if $(ECO_SRC),$(filter $(ECO_SRC)/%,$(XCHECK_RTL)))
+ifneq ($(XCHECK_ECO_RTL),)
+$(XCHECK_ECO_RTL): $(ECO)/stamps/src ;
+endif
 
 xcheck: $(XCHECK_RTL) scripts/dft/xcheck_tb.sv $(SIMULATE_TOOL_FILES)
 	@mkdir -p $(DFT_BUILD)/xcheck
