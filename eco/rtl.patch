@@ -66,14 +66,19 @@
                                        3'd0, slot_event, slot_free, done, busy_q};
                      3'd7:    value = {29'd0, irq_enable};
                      default: value = 32'd0;
-@@ -284,6 +291,7 @@
+@@ -284,7 +291,12 @@
              assign slot_open_all[2*c +: 2] = slot_free | cut;
              assign src_base[28*c +: 28]  = base;
              assign src_stride[12*c +: 12] = stride;
 +            assign border_all[12*c +: 12] = border;
              assign cam_irq[c] = (done & irq_enable[0]) | (slot_event & irq_enable[1]) | (errors & irq_enable[2]);
++
++            // SOURCE_ERROR is set on the edge after its pulse, a clear in the
++            // same cycle notwithstanding
++            assert property (@(posedge clk) disable iff (!rst_n) (1'b1 ##1 source_error_set[c]) |=> source_error);
          end
      endgenerate
+ 
 --- a/rtl/ldc_retbuf.v
 +++ b/rtl/ldc_retbuf.v
 @@ -8,6 +8,14 @@
@@ -155,6 +160,17 @@
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
+@@ -267,4 +285,10 @@
+     assert property (@(posedge clk) disable iff (!rst_n) 1'b1 ##1 (~pair_hold | pair_valid));
+     assert property (@(posedge clk) disable iff (!rst_n) 1'b1 ##1 (~(arrive & spare_valid)));
+ 
++    // An error beat's SOURCE_ERROR pulse and its count fall on one edge
++    assert property (@(posedge clk) disable iff (!rst_n)
++        (1'b1 ##1 (|source_error)) |=> (axi_errors == $past(axi_errors) + 16'd1) || ($past(axi_errors) == 16'hffff));
++    assert property (@(posedge clk) disable iff (!rst_n)
++        (1'b1 ##1 ~(|source_error)) |=> (axi_errors == $past(axi_errors)));
++
+ endmodule
 --- a/rtl/ldc_top.v
 +++ b/rtl/ldc_top.v
 @@ -102,6 +102,8 @@

@@ -121,12 +121,13 @@ load_ff = 15
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 
-# Targets of the ECO (runs/eco-source-error.rst derives them): cells added
-# within twice the estimate of 578, no start cell moved, and nets rerouted
-# within twice the 920 nets that the stage rewired, made or repaired
+# Targets of the ECO, derived in its run record (ECO estimate and bounds):
+# cells added within twice the estimate of 801, no start cell moved, and
+# nets rerouted within twice the 1,118 nets that the ECO stage made, rewired
+# or repaired
 [[goal]]
 figure = "cells_added"
-max = 1156
+max = 1602
 
 [[goal]]
 figure = "cells_moved"
@@ -134,4 +135,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1840
+max = 2236

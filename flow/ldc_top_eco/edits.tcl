@@ -73,7 +73,45 @@ proc eco::add_net {name} {
   if {$net eq "NULL"} {
     error "eco: net $name exists"
   }
+  dict set ::eco::created [$net getName] 1
   eco::touch $net
+  return $net
+}
+
+# A new gate that reads a start net hangs on a tap buffer beside the net's
+# driver, so that the start net gains one load and stays as it was routed
+# and repaired. Left to the repair, the start net of the error count was cut
+# into three buffers for a new load 1 mm away, and an unchanged path missed
+# setup by 0.02 ns in flat timing.
+proc eco::tap {net} {
+  global tech
+  set name [$net getName]
+  if {[dict exists $::eco::taps $name]} {
+    return [dict get $::eco::taps $name]
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    return $net
+  }
+  set index [dict size $::eco::taps]
+  set tap [eco::add_inst eco_tap_$index $::eco::tap_cell]
+  set tap_net [eco::add_net eco_tap_${index}_net]
+  [$tap findITerm A] connect $net
+  [$tap findITerm X] connect $tap_net
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] ok x y
+  } else {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] ok x y
+  }
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  dict set ::eco::taps $name $tap_net
+  return $tap_net
 }
 
 proc eco::add_inst {name master} {
@@ -107,6 +145,10 @@ proc eco::connect {inst_name pin net_name} {
     error "eco: $inst_name/$pin is connected"
   }
   set net [eco::find_net $net_name]
+  if {[lsearch -exact $::eco::added [$inst getName]] >= 0 && [lsearch -exact $::eco::registers $inst_name] < 0
+      && [$iterm isInputSignal] && ![dict exists $::eco::created [$net getName]]} {
+    set net [eco::tap $net]
+  }
   $iterm connect $net
   eco::touch $net
   if {[lsearch -exact $::eco::registers $inst_name] >= 0 && $pin in {CLK RESET_B SCE}} {
@@ -307,6 +349,9 @@ proc eco::seed_locations {} {
 set ::eco::seeded [dict create]
 set ::eco::registers {}
 set ::eco::destroyed {}
+set ::eco::created [dict create]
+set ::eco::taps [dict create]
+set ::eco::tap_cell sg13g2_buf_2
 
 # Start cells stay where they are while new ones are legalized
 proc eco::freeze_start {} {
@@ -331,9 +376,9 @@ proc eco::release_start {} {
   }
 }
 
-# Repairs may size and buffer only what the ECO made or rewired. The clock,
-# reset and scan enable nets of new registers gain a pin and nothing else, so
-# they are kept from repair too: buffering the scan enable net cost an
+# Repairs may size and buffer only the cells and nets that the ECO made.
+# Start nets gain a tap buffer or a new register's pin and nothing else, and
+# stay as they are: buffering the scan enable net for a new register cost an
 # unrelated path into a partition 0.24 ns.
 proc eco::protect_start {} {
   variable start
@@ -346,13 +391,7 @@ proc eco::protect_start {} {
       $inst setDoNotTouch 1
     }
   }
-  set open [dict create]
-  foreach name $touched {
-    dict set open $name 1
-  }
-  foreach name $guarded {
-    dict unset open $name
-  }
+  set open $::eco::created
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![dict exists $open [$net getName]]} {
       $net setDoNotTouch 1
