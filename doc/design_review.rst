@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the customer's requirements by reviewers who
 had no part in writing it, each working concrete cases through one class of
 fault: ordinary operation, limits and errors, and budgets. A second review
-later added the cases S1 to S4. Each row gives the failing case as it was
+later added the cases S1 to S4, and a review of the source-error ECO of
+release 1.2 the cases E1 to E4. Each row gives the failing case as it was
 shown, the fix in the plan (the specification, Cacoxenite-LDC plan), and the
 test or run that covers it. Bench runs are named by their ``+test`` value.
 
@@ -145,3 +146,50 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
        16 entries (1,536 flops a partition).
      - ``workload`` at 48 cycles and ``latency`` at 100, with the model's
        prediction for both.
+   * - E1
+     - The release 1.1 error-response run sends an error beat every 7 beats
+       and compares every transfer with an image of the source data. A
+       correct ECO fails it, and an ECO that forgets the substitution passes.
+     - high
+     - The bench patch renews the run's expected image from the model with
+       the new rule. Error beats are picked by the beat's address, so the
+       model knows them without the beat order.
+     - ``errors`` (case ``errors``) on the ECO's RTL, and the same run seen
+       failing on release 1.1's RTL (make eco-bench-check). Every other run
+       passes unchanged.
+   * - E2
+     - Substitution at the store's write data alone leaves the odd beat raw,
+       since it never passes the store. Substitution at the R slice's input
+       by the span register gives a new camera's first beat, or one in the
+       spare register, the previous camera's BORDER.
+     - high
+     - The beat is substituted where it leaves the R slice, on both the store
+       write and the odd-beat register, with the span register's camera. The
+       ECO copies the cones of the 96 store write-data pins as well as of
+       registers, and its estimate counts their hold repair.
+     - ``errors`` (cases ``sources_a`` and ``sources_b``: even, odd,
+       one-beat, first-after-another-camera and spare-register error beats
+       counted from the ports, each camera with its own BORDER), and the
+       equivalence of the ECO's netlist with the patched RTL.
+   * - E3
+     - A frame's BORDER is copied inside the partition at ``CTRL.START``. A
+       mid-frame BORDER write, meant for the next frame, would reach the
+       current frame's error beats anyway, and a copy at the top cannot tell
+       an accepted START from an ignored one.
+     - medium
+     - The value taken is the BORDER register in the cycle in which the beat
+       leaves the R slice, stated as the exception under "When configuration
+       takes effect".
+     - ``errors``: each of ``sources_a`` and ``sources_b`` writes BORDER in
+       mid-frame while R is held, and the model takes the new value from the
+       next beat on.
+   * - E4
+     - A beat can wait in the spare register for over 64 cycles before its
+       span is known, so SOURCE_ERROR cannot follow the R transfer within 8
+       cycles.
+     - medium
+     - SOURCE_ERROR is set on the edge on which AXI_ERRORS counts the beat.
+     - The RTL assertion that a SOURCE_ERROR pulse and the count fall on one
+       edge (a pulse one cycle late was seen to fail it), and the ``errors``
+       sweep of alternating STATUS and AXI_ERRORS reads around each of 40
+       error fetches, which resolves about four cycles.

@@ -433,7 +433,8 @@ Source errors
    BORDER. A pixel is fetched again for each pass whose window holds it, and
    only the passes whose fetch of it had an error beat see BORDER there. The
    same beat sets that camera's ``STATUS.SOURCE_ERROR`` on the clock edge of
-   ``core_clk`` on which AXI_ERRORS counts it. That edge can come more than 64
+   ``core_clk`` on which AXI_ERRORS counts it, or would count it once
+   AXI_ERRORS stands at ``0xffff``. That edge can come more than 64
    cycles after the beat's R transfer, since a beat waits in the R slice while
    the return buffer holds. Where requests meet:
 
