@@ -26,12 +26,12 @@ eco-src: $(ECO)/stamps/src
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(ldc_top_RTL))
 ECO_ENV := $(subst BLOCK_BUILD=$(abspath $(BUILD)/ldc_top),BLOCK_BUILD=$(abspath $(ECO)),$(ldc_top_ENV))
 
-# The copy is an order-only prerequisite: the stamp hashes the patched RTL
-# itself, so a change of the bench patch alone synthesizes nothing again
-$(ECO)/stamps/synth: $(TOP_TECH) $(ldc_top_SDC_FILES) flow/lib/stamp.py $(SYNTH_TOOL_FILES) \
-    $(call missing,$(ECO)/synth/ldc_top.v) | $(ECO)/stamps/src
+# The stamp hashes the patched RTL itself and not the copy's stamp, so a
+# change of the bench patch alone synthesizes nothing again
+$(ECO)/stamps/synth: $(ECO)/stamps/src $(TOP_TECH) $(ldc_top_SDC_FILES) flow/lib/stamp.py $(SYNTH_TOOL_FILES) \
+    $(call missing,$(ECO)/synth/ldc_top.v)
 	@mkdir -p $(@D) $(ECO)/synth
-	@$(STAMP) $@ --inputs $(filter-out FORCE,$^) $(ECO_RTL) --settings "$(ECO_RTL)" "$(ldc_top_MACROS)" \
+	@$(STAMP) $@ --inputs $(filter-out FORCE $(ECO)/stamps/src,$^) $(ECO_RTL) --settings "$(ECO_RTL)" "$(ldc_top_MACROS)" \
 	  --outputs $(ECO)/synth/ldc_top.v --log $(ECO)/logs/synth.log -- \
 	  env $(ECO_ENV) SYNTH_TOP=ldc_top SYNTH_FILES="$(abspath $(ECO_RTL))" \
 	  SYNTH_MACROS="$(ldc_top_MACROS)" SYNTH_SDC=$(abspath $(ldc_top_SDC)) \
