@@ -128,7 +128,7 @@
  
    localparam int QUEUE = 256;
    logic [31:0] queue_address [QUEUE];
-@@ -575,17 +649,75 @@
+@@ -575,17 +649,98 @@
    longint      busy_beats = 0;
    logic [31:0] slave_random = 32'h2545_f491;
  
@@ -162,6 +162,29 @@
 +  int     errors_back_to_back = 0;
 +  int     errors_spare = 0;
 +  int     error_codes [CAMERAS][4];
++
++  // W1C writes of SOURCE_ERROR to race_camera as seen on cfgi, and that
++  // camera's error beats as seen on the R channel. A write is near when one
++  // of the camera's error beats is taken within RACE_WINDOW core_clk cycles
++  // of it, and race_after counts the error beats taken more than 64 cycles
++  // after the last write, which set the bit after its clear.
++  localparam int RACE_WINDOW = 4;
++  int     race_camera = -1;
++  int     race_writes = 0;
++  int     race_near = 0;
++  int     race_after = 0;
++  bit     race_write_near = 1'b0;
++  longint race_write_cycle = -100;
++  longint race_error_cycle = -100;
++
++  function automatic void race_error_beat();
++    race_error_cycle = cycle;
++    if (cycle - race_write_cycle > 64) race_after = race_after + 1;
++    if (!race_write_near && cycle - race_write_cycle <= RACE_WINDOW) begin
++      race_near = race_near + 1;
++      race_write_near = 1'b1;
++    end
++  endfunction
 +
 +  // A core reset 0.3 ns after the handshake of error beat strike_after
 +  // since arming
@@ -206,7 +229,7 @@
        axi_arready <= 1'b0;
        axi_rvalid <= 1'b0;
        axi_rlast <= 1'b0;
-@@ -603,9 +735,37 @@
+@@ -603,9 +758,38 @@
          queue_count = queue_count + 1;
        end
  
@@ -222,6 +245,7 @@
 +          if (presented_camera >= 0) begin
 +            cam_error_beats[presented_camera] = cam_error_beats[presented_camera] + 1;
 +            error_codes[presented_camera][axi_rresp] = error_codes[presented_camera][axi_rresp] + 1;
++            if (presented_camera == race_camera) race_error_beat();
 +          end
 +          if (presented_odd) errors_odd = errors_odd + 1;
 +          else errors_even = errors_even + 1;
@@ -245,7 +269,7 @@
          if (measuring) busy_beats = busy_beats + 1;
          beat_index = beat_index + 1;
          if (beat_index == queue_beats[queue_head]) begin
-@@ -619,20 +779,34 @@
+@@ -619,20 +803,34 @@
  
        if (!axi_rvalid || axi_rready) begin
          slave_random = next_random(slave_random);
@@ -285,7 +309,42 @@
            axi_rvalid <= 1'b1;
          end else begin
            axi_rvalid <= 1'b0;
-@@ -1239,6 +1413,7 @@
+@@ -884,6 +1082,34 @@
+     response_was_valid = cfgo_valid && cfg_rst_n;
+   end
+ 
++  // Packets on cfgi during the race. It is armed between packets, and the
++  // first payload word of a write to race_camera's STATUS is the STATUS write.
++  int race_left = 0;
++  bit race_status = 1'b0;
++
++  always @(posedge cfg_clk) begin
++    if (!cfg_rst_n || race_camera < 0) begin
++      race_left = 0;
++      race_status = 1'b0;
++    end else if (cfgi_valid && cfgi_ready) begin
++      if (race_left == 0) begin
++        race_left = int'(cfgi_data[7:0]);
++        race_status = cfgi_data[31:28] == 4'(WRITE) && int'(cfgi_data[27:26]) == race_camera &&
++                      cfgi_data[23:16] == 8'(STATUS);
++      end else begin
++        if (race_status && cfgi_data[SOURCE_ERROR]) begin
++          race_writes = race_writes + 1;
++          race_write_cycle = cycle;
++          race_after = 0;
++          race_write_near = cycle - race_error_cycle <= RACE_WINDOW;
++          if (race_write_near) race_near = race_near + 1;
++        end
++        race_status = 1'b0;
++        race_left = race_left - 1;
++      end
++    end
++  end
++
+   // Responses
+   int          responses = 0;
+   int          reads_sent = 0;
+@@ -1239,6 +1465,7 @@
      send_word(cam_border[c]);
      write_reg(c, IRQ_EN, 32'h0);
      write_reg(c, STATUS, 32'hffff_ffff);
@@ -293,7 +352,7 @@
      check_reg(c, SIZE, cam_size[c], 32'h007f_007f, "SIZE after setup");
      check_reg(c, MODE, cam_mode[c], 32'hf, "MODE after setup");
    endfunction
-@@ -1256,13 +1431,31 @@
+@@ -1256,13 +1483,31 @@
      wanted_frames[c] = seen_frames[c] + frames;
      first_cycle[c] = -1;
      last_cycle[c] = -1;
@@ -325,7 +384,7 @@
        if ($realtime > stop) begin
          fail($sformatf("%s: frames not finished after %0.0f ns", what, limit_ns));
          report_progress();
-@@ -1283,6 +1476,8 @@
+@@ -1283,6 +1528,8 @@
                       cam_status_expect[c], cam_status_mask[c]));
      if (status[MESH_OVERFLOW] || status[START_BUSY] || status[BAD_CONFIG])
        fail($sformatf("%s: camera %0d STATUS %h flags an error the host never made", what, c, status));
@@ -334,7 +393,7 @@
    endtask
  
    task automatic run_case(input string name, input string what, input real limit_ns);
-@@ -1294,6 +1489,10 @@
+@@ -1294,6 +1541,10 @@
      run_frames(limit_ns, what);
      measuring = 1'b0;
      for (int c = 0; c < cameras; c++) check_case_status(c, what);
@@ -345,7 +404,7 @@
    endtask
  
    function automatic int lane_rate(input int c);
-@@ -1788,14 +1987,14 @@
+@@ -1788,14 +2039,14 @@
      check_reg(2, STATUS, STATUS_RESET, 32'hffff_ffff, "STATUS after the bad packets");
      check_reg(0, GIRQ_EN, 32'h0, 32'hffff_ffff, "GIRQ_EN after the write at 0x42");
  
@@ -364,7 +423,7 @@
      check_reg(0, AXI_ERRORS, count, 32'hffff_ffff, "AXI_ERRORS");
      check_reg(0, GSTATUS, 32'h1 << AXI_ERROR, 32'hffff_ffff, "GSTATUS after error beats");
      wait_irq(1'b1, 40, "GIRQ_EN with AXI_ERROR");
-@@ -1804,7 +2003,6 @@
+@@ -1804,7 +2055,6 @@
      check_reg(0, AXI_ERRORS, count, 32'hffff_ffff, "AXI_ERRORS after W1C of AXI_ERROR");
      wait_irq(1'b0, 40, "AXI_ERROR cleared");
      write_reg(0, GIRQ_EN, 32'h0);
@@ -372,7 +431,7 @@
  
      // DONE interrupt, and a START while busy that must be ignored
      for (int c = 0; c < cameras; c++) write_reg(c, STATUS, 32'hffff_ffff);
-@@ -1826,6 +2024,250 @@
+@@ -1826,6 +2076,308 @@
      host_sync();
  
      test_response_flood();
@@ -620,6 +679,64 @@
 +    traffic_with_errors("sources_b", 3);
 +    pulse_reset(1'b1, 1'b1);
 +    check_after_reset(3, "both resets");
++
++    run_clear_race();
++  endtask
++
++  // Camera 1 of sources_a runs its frame alone while the host clears its
++  // SOURCE_ERROR in batches of back-to-back W1C writes, with the feed's
++  // polls in between. A clear decoded in the cycle of a set must leave the
++  // bit set. The bench cannot see that cycle, so it counts the writes that
++  // met an error beat at the ports. The writes stop once three quarters of
++  // the camera's error beats are in, so the last beats set the bit after the
++  // last clear and the bit must read 1 after the frame.
++  localparam int RACE_BATCH = 16;
++
++  task automatic run_clear_race();
++    int c;
++    real stop;
++    c = 1;
++    load_case("sources_a");
++    if (!case_ready()) return;
++    for (int k = 0; k < cameras; k++) setup_camera(k);
++    host_sync();
++
++    race_writes = 0;
++    race_near = 0;
++    race_after = 0;
++    race_write_near = 1'b0;
++    race_write_cycle = -100;
++    race_error_cycle = -100;
++    race_camera = c;
++    begin_frames(c, 1);
++    stop = $realtime + 1.0e6;
++    while (!frames_done() && !host_cut && !verdict.finished) begin
++      if (4 * cam_error_beats[c] < 3 * cam_error_fetches[c])
++        repeat (RACE_BATCH) write_reg(c, STATUS, 32'h1 << SOURCE_ERROR);
++      feed_poll();
++      serve_hold();
++      if ($realtime > stop) begin
++        fail("clear race: frame not finished after 1000000 ns");
++        report_progress();
++        break;
++      end
++    end
++    host_sync();
++    race_camera = -1;
++
++    note($sformatf("clear race: %0d W1C writes of SOURCE_ERROR to camera %0d, %0d of them within %0d core_clk cycles of its error beats, %0d error beats after the last",
++                   race_writes, c, race_near, RACE_WINDOW, race_after));
++    if (race_near == 0) fail("clear race: no W1C write of SOURCE_ERROR met an error beat");
++    if (race_after == 0) fail("clear race: no error beat came after the last W1C write");
++    check_case_status(c, "clear race");
++    if (cam_error_beats[c] != cam_error_fetches[c])
++      fail($sformatf("clear race: camera %0d took %0d error beats, the model's windows fetch %0d", c,
++                     cam_error_beats[c], cam_error_fetches[c]));
++    write_reg(c, STATUS, 32'h1 << SOURCE_ERROR);
++    cam_error_beats[c] = 0;
++    check_reg(c, STATUS, 32'h0, 32'h1 << SOURCE_ERROR, "clear race: SOURCE_ERROR after the frame's W1C");
++    check_reg(0, AXI_ERRORS, expected_errors(), 32'hffff_ffff, "clear race: AXI_ERRORS");
++    host_sync();
    endtask
  
    // Resets in mid-traffic, swept over the crossing of one packet word

@@ -75,7 +75,7 @@
 +
 +            // SOURCE_ERROR is set on the edge after its pulse, a clear in the
 +            // same cycle notwithstanding
-+            assert property (@(posedge clk) disable iff (!rst_n) 1'b1 ##1 (~$past(source_error_set[c]) | source_error));
++            assert property (@(posedge clk) disable iff (!rst_n) $past(source_error_set[c]) |-> source_error);
          end
      endgenerate
  
@@ -166,9 +166,9 @@
  
 +    // An error beat's SOURCE_ERROR pulse and its count fall on one edge
 +    assert property (@(posedge clk) disable iff (!rst_n)
-+        1'b1 ##1 (~$past(|source_error) | (axi_errors == $past(axi_errors) + 16'd1) | (&$past(axi_errors))));
++        $past(|source_error) |-> (axi_errors == $past(axi_errors) + 16'd1) || (&$past(axi_errors)));
 +    assert property (@(posedge clk) disable iff (!rst_n)
-+        1'b1 ##1 ($past(|source_error) | (axi_errors == $past(axi_errors))));
++        !$past(|source_error) |-> (axi_errors == $past(axi_errors)));
 +
  endmodule
 --- a/rtl/ldc_top.v
