@@ -111,6 +111,26 @@ proc eco::tap {net} {
   $tap setLocation $x $y
   $tap setPlacementStatus PLACED
   dict set ::eco::taps $name $tap_net
+
+  # A start net at the fan-out limit hands its farthest load to the tap
+  if {[eco::loads $net] > $::eco::max_fanout} {
+    set farthest NULL
+    set distance -1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $tap} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok load_x load_y
+      set length [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$ok && $length > $distance} {
+        set farthest $iterm
+        set distance $length
+      }
+    }
+    $farthest disconnect
+    $farthest connect $tap_net
+    lappend ::eco::handed "[[$farthest getInst] getName]/[[$farthest getMTerm] getName]"
+  }
   return $tap_net
 }
 
@@ -352,6 +372,8 @@ set ::eco::destroyed {}
 set ::eco::created [dict create]
 set ::eco::taps [dict create]
 set ::eco::tap_cell sg13g2_buf_2
+set ::eco::max_fanout 8
+set ::eco::handed {}
 
 # Start cells stay where they are while new ones are legalized
 proc eco::freeze_start {} {
@@ -489,6 +511,9 @@ proc eco::report {stage} {
   puts $out "start_cells_moved [llength $moved]"
   puts $out "start_cells_resized [llength $resized]"
   puts $out "nets_touched [llength $touched]"
+  foreach pin $::eco::handed {
+    puts $out "handed $pin"
+  }
   dict for {master count} $masters {
     puts $out "added $master $count"
   }

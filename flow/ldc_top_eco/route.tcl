@@ -24,6 +24,10 @@ puts "FLOW 9_route corners before repair: setup [format %.3f [sta::worst_slack -
 eco::freeze_start
 set before [eco::cell_names]
 flow::hook eco_opt_config
+# A store data pin had 0.627 ns of slew at slow against its limit of 0.595
+# ns after the last route, where this repair had seen none, so it keeps a
+# tenth of each limit in hand
+repair_design -slew_margin 10 {*}[flow::hook repair_design_args]
 repair_timing -setup -setup_margin [flow::setup_margin route] -skip_last_gasp {*}[flow::hook eco_repair_args]
 repair_timing -hold -hold_margin [flow::hold_margin] {*}[flow::hook eco_repair_args]
 set repaired [eco::note_added $before]

@@ -378,10 +378,12 @@ def main():
     if missing:
         sys.exit(f"eco_cones: leaves of the new netlist missing in the routed one: {missing[:10]}")
 
-    # Routed nets by their word; a net behind a buffer only where no other has it
+    # Routed nets by their word, those behind a buffer after the others. A new
+    # gate reads a start net through a tap buffer, one more load, so a net
+    # is taken only while it has room under the fan-out limit.
     uniform = (1 << (args.vectors // 4)) - 1
     low = args.vectors // 128
-    reusable = {}
+    candidates = collections.defaultdict(list)
     for net, (inst, pin) in routed.driver.items():
         word = routed_words.of(net)
         ones = (word & uniform).bit_count()
@@ -391,8 +393,14 @@ def main():
         if constant and not (inst and routed.insts[inst].startswith("sg13g2_tie")):
             continue
         behind = bool(inst) and any(re.fullmatch(p, routed.insts[inst]) for p in args.drivers)
-        if word not in reusable or (reusable[word][0] and not behind):
-            reusable[word] = (behind, net)
+        candidates[word].append((behind, net))
+    reusable = {}
+    for word, nets_of_word in candidates.items():
+        for behind, net in sorted(nets_of_word):
+            if len(routed.loads[net]) < args.max_fanout:
+                reusable[word] = (behind, net)
+                break
+    full_leaves = []
 
     edits = []
     added = collections.Counter()
@@ -426,7 +434,16 @@ def main():
             if cells.is_leaf(master):
                 # A new register's output keeps its name, by which the
                 # equivalence check pairs it with the RTL's
-                nets[current] = routed.conns[inst][pin] if inst in routed.insts else new_net_name(current, own=True)
+                if inst in routed.insts:
+                    nets[current] = routed.conns[inst][pin]
+                    word = new_words.of(current)
+                    if len(routed.loads[nets[current]]) >= args.max_fanout:
+                        if word in reusable:
+                            nets[current] = reusable[word][1]
+                        else:
+                            full_leaves.append(nets[current])
+                else:
+                    nets[current] = new_net_name(current, own=True)
                 order.pop()
                 continue
             # Synthesis buffered for fan-out without a placement, so its
@@ -543,11 +560,15 @@ def main():
         "cells_copied": sum(added.values()),
         "cells_by_master": dict(sorted(added.items())),
         "nets_reused": len(reused),
+        "full_nets_read": sorted(set(full_leaves)),
         "nets_created": len(created_nets),
     }
     with open(args.report, "w", encoding="utf-8") as f:
         json.dump(report, f, indent=1)
         f.write("\n")
+    if full_leaves:
+        print(f"eco_cones: {len(set(full_leaves))} register outputs at the fan-out limit are read by new gates: "
+              f"{sorted(set(full_leaves))[:5]}")
     print(f"eco_cones: {len(changed)} of {len(new_points)} endpoints changed, {len(rewired)} pins rewired, "
           f"{len(new_registers)} new registers, {sum(added.values())} cells copied, {len(reused)} nets reused")
 
