@@ -122,12 +122,12 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 
 
 # Targets of the ECO, derived in its run record (ECO estimate and bounds):
-# cells added within twice the estimate of 801, no start cell moved, and
-# nets rerouted within twice the 1,118 nets that the ECO stage made, rewired
+# cells added within twice the estimate of 804, no start cell moved, and
+# nets rerouted within twice the 983 nets that the ECO stage made, rewired
 # or repaired
 [[goal]]
 figure = "cells_added"
-max = 1602
+max = 1608
 
 [[goal]]
 figure = "cells_moved"
@@ -135,4 +135,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2236
+max = 1966
