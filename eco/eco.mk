@@ -109,7 +109,8 @@ eco-route: $(ECO)/stamps/route
 eco-fill: $(ECO)/stamps/fill
 eco-gds: $(ECO)/stamps/gds
 eco-extract: $(ECO)/stamps/rcx
-eco: eco-gds eco-extract
+# The cases of the ECO's bench come with it, since its sign-off runs the bench
+eco: eco-gds eco-extract eco-cases
 
 # The sign-off [frozen] table with the start cells that the ECO removed,
 # committed as signoff/ldc_top_eco.frozen.toml
