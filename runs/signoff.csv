@@ -36,3 +36,22 @@ ldc_top,setup_slack_ns,0.283145
 ldc_top,synth_cells,14467
 ldc_top,timed_endpoints,16616
 ldc_top,wire_length_um,2.06731e+06
+ldc_top_eco,bench_cycles,14521
+ldc_top_eco,bench_lane_rate_conflict_permille,435
+ldc_top_eco,bench_lane_rate_latency100_permille,610
+ldc_top_eco,bench_lane_rate_permille,607
+ldc_top_eco,bench_r_util_permille,927
+ldc_top_eco,bench_rready_low_cycles,8
+ldc_top_eco,cell_area_um2,364945
+ldc_top_eco,core_area_um2,3.63938e+06
+ldc_top_eco,die_area_um2,6.5652e+06
+ldc_top_eco,excepted_endpoints,1876
+ldc_top_eco,exceptions,14
+ldc_top_eco,hold_slack_ns,0.123381
+ldc_top_eco,max_delays_ns,46.45
+ldc_top_eco,period_ns,6.45
+ldc_top_eco,power_mw,238.049
+ldc_top_eco,setup_slack_ns,0.279142
+ldc_top_eco,synth_cells,14750
+ldc_top_eco,timed_endpoints,16640
+ldc_top_eco,wire_length_um,2.14321e+06
