@@ -183,3 +183,21 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `source-error ECO, first placement <eco-source-error.rst>`_
+     - ldc_top (ECO)
+     - ECO stage, flow's timing
+     - -3.6 (placed, before repair)
+     -
+     -
+     -
+     -
+     - 2819.52 x 2328.48 um
+   * - `source-error ECO, taps and timing ECO <eco-source-error.rst>`_
+     - ldc_top (ECO)
+     - sign-off, record only failed
+     - +0.279
+     - 0
+     - +0.123
+     -
+     - 0
+     - 2819.52 x 2328.48 um
