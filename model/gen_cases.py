@@ -211,6 +211,71 @@ def case_edges():
             for index, m in enumerate(maps)], 1
 
 
+# source errors (from release 1.2)
+
+def error_responses(name, cam, density):
+    """Error beats of a camera, picked by a hash of each beat's address.
+
+    Returns {(row, beat column): rresp}, with EXOKAY, SLVERR and DECERR in
+    turn in address order. Each fetch of a picked beat is an error, so a beat
+    that two windows share is an error in both.
+    """
+    errors = {}
+    for y in range(cam.height):
+        for beat in range(cam.width // 8):
+            address = cam.src_base + y * cam.src_stride + 16 * beat
+            if zlib.crc32(f"{name}:{address:08x}".encode()) % density == 0:
+                errors[(y, beat)] = 1 + len(errors) % 3
+    return errors
+
+
+def case_errors():
+    # the cameras of case small, with an error beat in about seven
+    cameras, frames = case_small()
+    for cam in cameras:
+        cam.errors = error_responses("errors", cam, 7)
+    return cameras, frames
+
+
+def source_cameras(name, order, borders, faulty, rewrite):
+    # shape 1 has the last-tile border of limits camera 3 and windows of 5, 6
+    # and 15 beats, so one-beat spans; shape 3 zigzags like conflict camera 0
+    # and keeps the banks busy, which stalls fill
+    small, _ = case_small()
+    limits, _ = case_limits()
+    conflict, _ = case_conflict()
+    shapes = ((32, 32, 0, 1, small[0].mesh), (128, 32, 3, 1, limits[3].mesh),
+              (32, 32, 2, 0, small[2].mesh), (64, 32, 1, 1, conflict[0].mesh))
+    cameras = [camera(*shapes[shape], index, border=borders[index]) for index, shape in enumerate(order)]
+    for index in faulty:
+        cameras[index].errors = error_responses(name, cameras[index], 3)
+    index, first, value = rewrite
+    cameras[index].rewrite = (first, value)
+    return cameras
+
+
+# Each camera is faulty in one case and clean in the other, and each faulty
+# camera has a clean partner in either bit of its index
+def case_sources_a():
+    return source_cameras("sources_a", (0, 1, 2, 3), (0x1A3, 0x6C5, 0xB27, 0xE4D), (1, 2), (1, 4, 0x3E9)), 1
+
+
+def case_sources_b():
+    return source_cameras("sources_b", (1, 0, 3, 2), (0x9D1, 0x27B, 0xF06, 0x54E), (0, 3), (0, 4, 0xC38)), 1
+
+
+def case_sweep():
+    # camera 0 runs alone, held before each of its error beats; the others
+    # run alone on the cycle model's cycles
+    cameras, _ = case_edges()
+    for cam, border in zip(cameras, (0x2D4, 0x8B1, 0x46F, 0xD93)):
+        cam.border = border
+    cameras[0].errors = error_responses("sweep", cameras[0], 5)
+    for cam in cameras[1:]:
+        cam.errors = error_responses("sweep", cam, 5)
+    return cameras, 1
+
+
 CASES = {
     "crop": case_crop,
     "tiles": case_tiles,
@@ -221,11 +286,15 @@ CASES = {
     "small": case_small,
     "limits": case_limits,
     "edges": case_edges,
+    "errors": case_errors,
+    "sources_a": case_sources_a,
+    "sources_b": case_sources_b,
+    "sweep": case_sweep,
 }
 
 
 # cases whose transfers the bench checks cycle by cycle
-TIMED = ("edges",)
+TIMED = ("edges", "sweep")
 
 
 def expect_properties(name, results):
@@ -253,6 +322,8 @@ def expect_properties(name, results):
         problems += limits_problems(results)
     if name == "edges":
         problems += edges_problems(results)
+    if name in ("errors", "sources_a", "sources_b", "sweep"):
+        problems += error_problems(name, results)
     for r in results:
         if r.clamped_in_border and not r.status & tiling.STATUS_CLAMPED:
             problems.append("a clamp occurs only inside a border pass")
@@ -328,6 +399,48 @@ def edges_problems(results):
     return problems
 
 
+def fetched_errors(cam, result):
+    """Error beats of the camera's fetched windows, in fetch order, as (row, beat column, pass)."""
+    return [(y, beat, n) for n, p in enumerate(result.passes) if not p.border
+            for y, beat in p.window.beats if (y, beat) in cam.errors]
+
+
+def one_beat_spans(cam, result):
+    """Beats that a window fetches as a span of their own."""
+    return {(y, p.window.x0 // 8 + p.window.w - 1) for p in result.passes
+            if not p.border and p.window.w % 4 == 1 for y, _ in p.window.beats}
+
+
+def error_problems(name, results):
+    cameras, _ = CASES[name]()
+    problems = []
+    for index, (cam, result) in enumerate(zip(cameras, results)):
+        fetched = fetched_errors(cam, result)
+        if not cam.errors:
+            continue
+        if {cam.errors[(y, beat)] for y, beat, _ in fetched} != {1, 2, 3}:
+            problems.append(f"camera {index} must fetch EXOKAY, SLVERR and DECERR beats")
+        if {y % 2 for y, _, _ in fetched} != {0, 1}:
+            problems.append(f"camera {index} must fetch error beats in even and odd rows")
+        if cam.rewrite is not None:
+            first, _ = cam.rewrite
+            if not any(n < first for _, _, n in fetched) or not any(n >= first for _, _, n in fetched):
+                problems.append(f"camera {index} must fetch error beats before and after its BORDER write")
+    if name.startswith("sources"):
+        if not any((y, beat) in one_beat_spans(cam, result) for cam, result in zip(cameras, results)
+                   for y, beat, _ in fetched_errors(cam, result)):
+            problems.append("no error beat is fetched as a one-beat span")
+        if not any(cam.rewrite and any(p.border for p in result.passes[cam.rewrite[0]:])
+                   for cam, result in zip(cameras, results)):
+            problems.append("a border pass must follow a BORDER write")
+    return problems
+
+
+def rewrite_beat(result, first):
+    """Beats that the camera fetches before pass `first`."""
+    return sum(len(p.window.beats) for p in result.passes[:first] if not p.border)
+
+
 def write_lines(path, lines):
     with open(path, "w") as f:
         f.write(HEADER + "\n")
@@ -338,16 +451,30 @@ def write_lines(path, lines):
 def write_case(directory, name, cameras, frames):
     os.makedirs(directory, exist_ok=True)
     results = []
+    # cases with error beats check SOURCE_ERROR on every camera
+    sticky = tiling.STATUS_STICKY_ERRORS
+    if any(cam.errors for cam in cameras):
+        sticky |= tiling.STATUS_SOURCE_ERROR
     for index, cam in enumerate(cameras):
         source = source_words(name, index, cam.width, cam.height)
-        result = tiling.run_frame(cam.mesh, source, cam.width, cam.height, cam.cfa, cam.tile, cam.border)
+        result = tiling.run_frame(cam.mesh, source, cam.width, cam.height, cam.cfa, cam.tile, cam.border,
+                                  cam.errors, cam.rewrite)
         results.append(result)
 
         size = ((cam.height // 16) << 16) | (cam.width // 16)
         mode = (cam.tile << 2) | cam.cfa
-        config = (size, cam.src_base, cam.src_stride, mode, cam.border, frames,
-                  tiling.STATUS_STICKY_ERRORS, result.status)
+        config = (size, cam.src_base, cam.src_stride, mode, cam.border, frames, sticky, result.status)
         prefix = os.path.join(directory, f"cam{index}")
+        if sticky & tiling.STATUS_SOURCE_ERROR:
+            write_lines(prefix + ".errors",
+                        ["// error beats listed, error beats fetched a frame, then rresp and address",
+                         f"{len(cam.errors):x} {result.error_fetches:x}"]
+                        + [f"{cam.errors[(y, beat)]:x} {cam.src_base + y * cam.src_stride + 16 * beat:08x}"
+                           for y, beat in sorted(cam.errors)])
+        if cam.rewrite is not None:
+            write_lines(prefix + ".rewrite",
+                        ["// beats of the camera before the BORDER write, new BORDER",
+                         f"{rewrite_beat(result, cam.rewrite[0]):08x}", f"{cam.rewrite[1]:08x}"])
         write_lines(prefix + ".cfg", [f"{value:08x}" for value in config])
         write_lines(prefix + ".mesh", [f"{pixel.node_word(x, y):08x}" for row in cam.mesh for x, y in row])
         write_lines(prefix + ".src", [f"{word:04x}" for row in source for word in row])

@@ -73,6 +73,31 @@ def order_errors(cam):
     return errors
 
 
+def source_error_errors(width, height, border=0x5A5, rewrite=(2, 0x3C3), seen=None):
+    """Pixels of an identity frame with error beats that are not BORDER, or not the source elsewhere.
+
+    seen gives the BORDER values that the check expects, in place of the
+    ones that the frame is run with.
+    """
+    mesh = identity_mesh(width, height)
+    source = gen_cases.source_words("selfcheck", 1, width, height)
+    errors = {(y, beat): 1 + (y + beat) % 3 for y in range(height) for beat in range(width // 8)
+              if (3 * y + beat) % 5 == 0}
+    result = tiling.run_frame(mesh, source, width, height, 0, 0, border, errors, rewrite)
+    values = tiling.error_borders(result.passes, *(seen or (border, rewrite)))
+    problems = []
+    if not result.status & tiling.STATUS_SOURCE_ERROR:
+        problems.append("SOURCE_ERROR is not set")
+    for p, value in zip(result.passes, values):
+        for y in range(p.y_start, p.y_end):
+            for x in range(p.x_start, p.x_end):
+                wanted = value & 0xFFF if (y, x // 8) in errors else source[y][x] & 0xFFF
+                if result.image[y][x] != wanted:
+                    problems.append(f"pixel ({x}, {y}) of pass {p.tile} is {result.image[y][x]:#x}, "
+                                    f"expected {wanted:#x}")
+    return problems
+
+
 def all_cameras():
     cameras = []
     for name, build in gen_cases.CASES.items():
@@ -98,6 +123,10 @@ def main():
         check(f"identity {width}x{height}", identity_errors(identity_mesh(width, height), width, height))
     check("identity shifted by 1/16 pixel",
           identity_errors(identity_mesh(32, 32, shift_x=1), 32, 32), expect_failure=True)
+
+    check("error beats read as BORDER", source_error_errors(32, 32))
+    check("error beats read as a BORDER of the wrong time",
+          source_error_errors(32, 32, seen=(0x5A5, (3, 0x3C3))), expect_failure=True)
 
     cameras = all_cameras()
     for label, cam in cameras:

@@ -1,6 +1,6 @@
 """Tile and pass planning, border passes and output order"""
 
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 import pixel
 
@@ -8,6 +8,7 @@ HALF_WORDS = 64
 STATUS_BORDER_PASS = 1 << 9
 STATUS_CLAMPED = 1 << 11
 STATUS_STICKY_ERRORS = 0x1F00
+STATUS_SOURCE_ERROR = 1 << 13
 
 
 @dataclass(frozen=True)
@@ -33,6 +34,12 @@ class Window:
         return (self.x0 <= tx < self.x0 + 8 * self.w
                 and 2 * self.qy0 <= ty < 2 * (self.qy0 + self.h))
 
+    @property
+    def beats(self):
+        """Source beats of the window as (row, beat column), in fetch order."""
+        return [(2 * qy + odd, self.x0 // 8 + b) for qy in range(self.qy0, self.qy0 + self.h)
+                for odd in (0, 1) for b in range(self.w)]
+
 
 @dataclass
 class Camera:
@@ -44,6 +51,10 @@ class Camera:
     src_base: int
     src_stride: int
     border: int = 0
+    # error beats as {(row, beat column): rresp}, and a BORDER write that
+    # error beats see from pass `rewrite[0]` on, as (pass, value)
+    errors: dict = field(default_factory=dict)
+    rewrite: tuple = None
 
 
 @dataclass
@@ -117,14 +128,53 @@ class FrameResult:
     clamped_in_border: bool
     image: list
     taps: list
+    error_fetches: int = 0
 
 
-def run_frame(mesh, source, width, height, cfa, tile, border):
-    """Output transfers, passes and sticky status of one frame."""
+def source_view(source, errors, value):
+    """The source as a pass sees it, with every pixel of an error beat at value."""
+    view = [row[:] for row in source]
+    for y, beat in errors:
+        view[y][8 * beat:8 * beat + 8] = [value & 0xFFF] * 8
+    return view
+
+
+def error_borders(passes, border, rewrite=None):
+    """BORDER value that each pass's error beats take."""
+    values = [border] * len(passes)
+    if rewrite is not None:
+        first, value = rewrite
+        values[first:] = [value] * (len(passes) - first)
+    return values
+
+
+def run_frame(mesh, source, width, height, cfa, tile, border, errors=(), rewrite=None):
+    """Output transfers, passes and sticky status of one frame.
+
+    The pixels of an error beat read as BORDER in every pass whose window
+    fetches the beat, with the value that stands when the beat leaves the
+    return buffer's R slice. Border passes keep the frame's own value.
+    """
     image, taps, clamped = pixel.render(mesh, source, cfa, width, height)
     passes = plan_frame(mesh, width, height, tile)
 
     status = 0
+    error_fetches = 0
+    if errors:
+        views = {}
+        for p, value in zip(passes, error_borders(passes, border, rewrite)):
+            if p.border:
+                continue
+            hits = [beat for beat in p.window.beats if beat in errors]
+            if not hits:
+                continue
+            error_fetches += len(hits)
+            status |= STATUS_SOURCE_ERROR
+            if value not in views:
+                views[value] = pixel.render(mesh, source_view(source, errors, value), cfa, width, height)[0]
+            for y in range(p.y_start, p.y_end):
+                image[y][p.x_start:p.x_end] = views[value][y][p.x_start:p.x_end]
+
     clamped_in_border = False
     for p in passes:
         hit = any(clamped[y][x] for y in range(p.y_start, p.y_end)
@@ -152,4 +202,4 @@ def run_frame(mesh, source, width, height, cfa, tile, border):
                 eot = int(y == y_end - 1 and x == x_end - 2)
                 transfers.append(transfer_word(image[y][x], image[y][x + 1], sof, eot))
 
-    return FrameResult(transfers, passes, status, clamped_in_border, image, taps)
+    return FrameResult(transfers, passes, status, clamped_in_border, image, taps, error_fetches)
