@@ -23,7 +23,7 @@ endef
 # One folder a level, with the files named as the chip team gets them
 # (SOURCE=NAME), a SPEF for each RC corner among them. Each level's files come
 # from the layout that the checks judge (LEVEL_LAYOUT), so with TOP_LAYOUT
-# naming the ECO's folder the top's hand-off holds the ECO's views.
+# naming an ECO's folder the top's hand-off holds that ECO's views.
 define block_handoff
 $(1)_HANDOFF_FILES := \
   $$($(1)_LAYOUT)/final/$(1).gds=$(1).gds \
@@ -50,7 +50,7 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call supply_netlist,$(level))))
 
-# Views of another top layout (TOP_LAYOUT), such as the ECO's, written by the
+# Views of another top layout (TOP_LAYOUT), such as an ECO's, written by the
 # same scripts on its own database and extraction
 ifneq ($(TOP_OTHER_LAYOUT),)
 $(TOP_LAYOUT)/stamps/views-lef: $(TOP_LAYOUT)/stamps/fill flow/lib/abstract.tcl $(ldc_top_COMMON) \

@@ -21,7 +21,7 @@ ldc_top_CHECK_TECH := $(TOP_TECH)
 # Folder and environment of the layout judged at each level (TOP_LAYOUT, in
 # the top's rules), and the sign-off run that rc-agreement compares with. The
 # sign-off configuration of a top layout is named after its folder
-# (ldc_top_eco for the ECO's).
+# (ldc_top for the release top).
 ldc_cam_LAYOUT := $(BUILD)/ldc_cam
 ldc_top_LAYOUT := $(TOP_LAYOUT)
 ldc_cam_LAYOUT_ENV = $(ldc_cam_ENV)

@@ -34,20 +34,12 @@ ldc_top-scan-sim: $(TOP_LAYOUT)/stamps/fill $(BUILD)/ldc_cam/stamps/fill $(DFT_S
 	  SCAN_SIMULATE="$(SIMULATE)" \
 	  bash scripts/dft/scan_sim.sh
 
-# Four-state reset check of the whole RTL, with the kit's SRAM and cell models.
-# TOP_RTL is the top's RTL: the release's, or the ECO's patched copy when the
-# checks judge the ECO's layout.
-TOP_RTL ?= $(if $(and $(ECO),$(filter $(abspath $(ECO)),$(abspath $(TOP_LAYOUT)))),$(ECO_RTL),$(ldc_top_RTL))
+# Four-state reset check of the whole RTL, with the kit's SRAM and cell models
+TOP_RTL ?= $(ldc_top_RTL)
 # Files that both levels read (the clock gate) are taken from TOP_RTL alone.
 XCHECK_RTL ?= $(sort $(TOP_RTL) $(filter-out $(addprefix %/,$(notdir $(TOP_RTL))),$(ldc_cam_RTL)))
 XCHECK_MODELS := $(addprefix $(DFT_SRAM)/RM_IHPSG13_1P_,256x64_c2_bm_bist.v 256x48_c2_bm_bist.v 256x32_c2_bm_bist.v) \
   $(DFT_SRAM_CORE) $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
-
-# The ECO's copy of the sources is written by its own stamp
-XCHECK_ECO_RTL := $(if $(ECO_SRC),$(filter $(ECO_SRC)/%,$(XCHECK_RTL)))
-ifneq ($(XCHECK_ECO_RTL),)
-$(XCHECK_ECO_RTL): $(ECO)/stamps/src ;
-endif
 
 xcheck: $(XCHECK_RTL) scripts/dft/xcheck_tb.sv $(SIMULATE_TOOL_FILES)
 	@mkdir -p $(DFT_BUILD)/xcheck
