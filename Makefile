@@ -9,7 +9,7 @@ SHELL := bash
 .SUFFIXES:
 .DELETE_ON_ERROR:
 
-THREADS ?= 4
+THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -196,6 +196,33 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/stamps/fill flow/lib/picture.tcl
 	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/picture.log
 endef
 
+# Spares on the final layout against the stage that placed them, and the
+# same check on a copy in which a spare buffer was taken as a repair would
+# take it (moved, input off its tie, output driving a register), which it
+# must fail: $(call spare_checks,BLOCK,TECH SET-UP,FINAL DEF,STAMP)
+define spare_checks
+.PHONY: $(1)-check-spares $(1)-check-spares-fault
+$(1)-check-spares: $(4)
+	env TECH_SETUP=$$(abspath $(2)) CHECK_BLOCK_DIR=$$(abspath flow/$(1)) \
+	  CHECK_DEF=$$(abspath $(3)) CHECK_SPARE_DEF=$$(abspath $(BUILD)/$(1)/4_spares.def) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_spares_final.tcl
+
+$(1)-check-spares-fault: $(4)
+	@mkdir -p $(BUILD)/$(1)/logs
+	@env TECH_SETUP=$$(abspath $(2)) CHECK_BLOCK_DIR=$$(abspath flow/$(1)) \
+	  CHECK_DEF=$$(abspath $(3)) FAULT_DEF=$$(abspath $(BUILD)/$(1)/spare_fault/$(1).def) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/spare_fault.tcl > $(BUILD)/$(1)/logs/spare_fault.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/logs/spare_fault.log; exit 1; }
+	@grep '^spare_fault:' $(BUILD)/$(1)/logs/spare_fault.log
+	@env TECH_SETUP=$$(abspath $(2)) CHECK_BLOCK_DIR=$$(abspath flow/$(1)) \
+	  CHECK_DEF=$$(abspath $(BUILD)/$(1)/spare_fault/$(1).def) CHECK_SPARE_DEF=$$(abspath $(BUILD)/$(1)/4_spares.def) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_spares_final.tcl > $(BUILD)/$(1)/logs/spare_fault_check.log 2>&1; \
+	status=$$$$?; grep -E '^(PASS|FAIL) ' $(BUILD)/$(1)/logs/spare_fault_check.log; \
+	if [ $$$$status -ne 0 ] && [ $$$$(grep -cE '^FAIL  spare_(unmoved|inputs|outputs) ' $(BUILD)/$(1)/logs/spare_fault_check.log) = 3 ]; then \
+	  echo "PASS  spare check fails on the faulted copy: moved, input off its tie, output used"; \
+	else echo "FAIL  spare check does not catch the faulted copy"; exit 1; fi
+endef
+
 # Camera partition
 ldc_cam_TOP := ldc_cam
 ldc_cam_SDC ?= constraints/ldc_cam.flow.sdc
@@ -210,7 +237,9 @@ $(eval $(call layout_stage,ldc_cam,floorplan,1_floorplan,synth,flow/lib/floorpla
 $(eval $(call layout_stage,ldc_cam,scan,2_scan,floorplan,flow/lib/scan_swap.tcl,))
 $(eval $(call layout_stage,ldc_cam,pdn,3_pdn,scan,flow/lib/pdn.tcl,pdn.tcl))
 $(eval $(call layout_stage,ldc_cam,gplace,4_gplace,pdn,flow/lib/gplace.tcl,))
-$(eval $(call layout_stage,ldc_cam,stitch,5_stitch,gplace,flow/lib/scan_stitch.tcl,))
+$(eval $(call layout_stage,ldc_cam,spares,4_spares,gplace,flow/lib/spare_cells.tcl,))
+$(BUILD)/ldc_cam/stamps/spares: flow/lib/spares.tcl
+$(eval $(call layout_stage,ldc_cam,stitch,5_stitch,spares,flow/lib/scan_stitch.tcl,))
 $(eval $(call layout_stage,ldc_cam,place,6_place,stitch,flow/lib/place.tcl,))
 $(eval $(call layout_stage,ldc_cam,cts,7_cts,place,flow/lib/cts.tcl,clock.tcl eco.tcl))
 $(eval $(call layout_stage,ldc_cam,grt,8_grt,cts,flow/lib/grt.tcl,))
@@ -228,6 +257,8 @@ ldc_cam-check-floorplan: $(BUILD)/ldc_cam/stamps/place
 	env TECH_SETUP=$(abspath $(TECH)) CHECK_BLOCK_DIR=$(abspath flow/ldc_cam) \
 	  CHECK_DEF=$(abspath $(ldc_cam_PLACED_DEF)) CHECK_LIMITS=$(abspath signoff/ldc_cam.limits.toml) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
+
+$(eval $(call spare_checks,ldc_cam,$(TECH),$(ldc_cam_CHECK_DEF),$(BUILD)/ldc_cam/stamps/fill))
 
 # Pictures for the documents; other levels add rules of their own
 .PHONY: pictures
@@ -250,7 +281,6 @@ ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
 -include flow/ldc_top/top.mk
--include eco/eco.mk
 -include scripts/dft/dft.mk
 -include scripts/checks/checks.mk
 -include scripts/checks/liberty.mk

@@ -655,6 +655,118 @@ Partition port budgets
    4.25 ns inside. In shift the scan ports and the reset come from the chip
    edge (20 ns) over up to 4 ns of wire, so they get 24 ns outside.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later fix can be
+made in the metal layers alone, with the base layers of this release kept as
+they are. Such a fix is typically an inverted or added term in a decoder,
+compare or state machine, a 2:1 choice on a few data bits, a register bit
+added to a status or control register, or a strobe delayed by a cycle. The
+spares are grouped in modules, and every module holds the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - for
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - an added or changed term
+   * - ``sg13g2_inv_1``
+     - 2
+     - an inverted term or select
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a gated term in one cell (the library has no non-inverting OR-AND)
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a 2:1 choice on two bits
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare bit or an inversion under control
+   * - ``sg13g2_buf_8``
+     - 1
+     - a long or heavily loaded net of a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register bit or a delayed strobe, with reset and scan
+   * - ``sg13g2_antennanp``
+     - 1, top only
+     - the diode of a fix that taps a partition output
+   * - ``sg13g2_tielo``
+     - 4
+     - the module's 27 tied inputs
+
+A module is 259 um2 of cells and 29 um2 of tie cells (288 um2, and 294 um2
+with the top's diode). Gate inputs and the flops' D inputs are tied low and
+share the module's four tie cells, at most eight pins a tie, which is the
+library's fan-out limit. A tie a pin would add 196 um2 and almost double the
+module. Outputs stay open, and the diode's pin too, since the top's
+partitions come as abstracts without antenna areas and the top's flow puts a
+diode at every gate that a partition drives: a fix that taps a partition
+output finds its diode in the module.
+
+Count. The outlines are fixed, so the spares must fit the utilization
+tolerance of the placed layout, where utilization is judged (the final
+layout's figure is reported only). Release 1.2 left the partition at 63.6%
+placed against 66%, 2.4 points or 32,300 um2 of its 1,345,878 um2 core, and we
+give the spares at most 1.0 point, so that repair and legalisation keep the
+rest. That is 32 modules (0.69 points), and up to 44 (0.94) where the
+distance below needs more. The top's band of 780,620 um2 was at 66.3%; with
+the source-error logic in the RTL it places at 67.0%, so one point is left,
+and the spares get at most 0.9 points: 16 modules (0.60), and up to 20.
+
+Distance. A fix reaches a spare and comes back, so it adds up to twice the
+distance d from the register to the spare in wire. At the slow corner a
+wire's 0.150 fF/um costs a 1x NAND-type driver 0.65 ps/um, a 1x NOR-type spare
+(``nor2_1``, ``a21oi_1``) 1.37 ps/um and ``o21ai_1`` 1.59 ps/um, and the
+wire's own RC adds about 9 ps at 250 um. Of the setup endpoints at the slow
+corner, 92% in the partition and 95% at the top have 1.0 ns or more (sign-off
+timing of the first layouts with spares), and we let a fix's wire take 0.5 ns
+of it, which leaves room for its gate. With a 1x driver and a NOR-type spare
+(2.0 ps/um) 0.5 ns is about 250 um each way, so every register must have a
+spare of each kind within d = 250 um. The distance is measured through the
+register's own region: on a grid of one row pitch that crosses only rows
+(not a macro or its keep-out), so that a spare on the far side of a bank
+strip counts as the detour through the opening.
+
+Placement. The spare stage runs after global placement, so that the modules
+can follow the registers. The regions are the connected parts of the rows
+outside every blockage: in the partition the channel between the bank strips
+(lanes, arbiter, bank output registers, tap selection, the gap between banks
+2 and 3 with it) and the area north of the upper strip (with the slot under
+the mesh buffer), at the top the band. No spare stands in a keep-out, in the
+partition's opening or in the top's channels. The modules are shared out over
+the regions by register count and placed at the centres of a k-means
+clustering of each region's registers, so they stand denser where the logic
+is. Where a register is then still more than 230 um from a module through its
+region, a module is added at the furthest register, up to the maximum count.
+A module's cells fill two neighbouring rows, and each module's flops take the
+clock port, reset net and scan enable of most of the registers around it
+(``core_clk``, or ``cfg_clk`` at the configuration front end).
+
+Connection. The stage runs before the scan stitch, so the spare flops are
+stitched into the chains and the scan shift simulation tests them, and
+before port buffering, design repair and the clock tree, so that the tree
+reaches the spare flops and the reset and scan-enable nets are buffered with
+them inside the fan-out limit. Spare gates and tie cells are fixed and
+``dont_touch``, which keeps them out of repair, resizing, buffering and
+removal, and the tie nets are ``dont_touch`` too. A ``dont_touch`` flop stops
+the clock-tree builder, so the spare flops are only fixed. Fill goes around
+them.
+
+Checks. The floorplan checks count the spares by kind against the module and
+the count, measure the largest distance from a register to the nearest spare
+of each kind through its region, and give the utilization with and without
+the spares, and the spares' share against the budget. On the final layout
+every spare of the spare stage must be present with its master, unmoved and
+fixed, with its gate and data inputs on its ties, its clock, reset and scan
+enable driven, its gate outputs open and its flop output open or on its
+chain, and the top's diodes open. A copy of the final layout in which one
+spare buffer is taken as a repair would take it must fail that check.
+
 Power
 -----
 

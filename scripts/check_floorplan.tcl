@@ -88,6 +88,10 @@ set util [expr {100.0 * $area / $core_area}]
 check utilization [expr {abs($util - $block(target_util)) <= $block(util_tolerance)}] \
   [format "%.1f%% of the core, target %.1f +- %.1f" $util $block(target_util) $block(util_tolerance)]
 
+# Spare cells: kinds, distances, utilization with and without them
+source [file join [file dirname [info script]] check_spares.tcl]
+spare_items $util $area
+
 # Outline at the aspect ratio of the settings
 set width [um [$die dx]]
 set height [um [$die dy]]

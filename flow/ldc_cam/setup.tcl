@@ -73,6 +73,31 @@ set block(scan_chains) 8
 set block(scan_exclude) {}
 set block(sync_patterns) {*sync* *meta*}
 
+# Spare cells (plan, Spare cells)
+# One module: the gates of a metal-only fix in a decoder, compare or state
+# machine, a 2:1 choice on two bits, a buffer for a long net and two reset
+# scan flops of the domain.
+# block(spare_modules) modules are shared out over the regions by register
+# count and placed at the centres of the registers' clusters (lanes, arbiter, bank output registers and tap selection in the channel, the plan and control logic north of the upper strip).
+set block(spare_module) {
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_inv_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 2
+  sg13g2_xor2_1 1
+  sg13g2_buf_8 1
+  sg13g2_sdfrbpq_1 2
+}
+set block(spare_modules) 32
+set block(spare_modules_max) 44
+set block(spare_min_registers) 50
+set block(spare_tie_fanout) 8
+set block(spare_distance) 250.0
+set block(spare_distance_margin) 20.0
+set block(spare_budget) 1.0
+
 # Clock tree
 # No repeater distance is given. With 100 um the tree of a development netlist
 # came out 17 levels and 2.4 ns deep, and 6 levels and 1.0 ns without one.

@@ -156,6 +156,10 @@ check utilization [expr {$band_area > 0 && abs($util - $block(target_util)) <= $
   [format "%.1f%% of the band's core (%.2f um high), target %.1f +- %.1f" $util \
     [expr {$band_bottom eq {} ? 0 : [um [expr {[$core yMax] - $band_bottom}]]}] $block(target_util) $block(util_tolerance)]
 
+# Spare cells: kinds, distances, utilization of the band with and without them
+source [file join [file dirname [info script]] .. .. scripts check_spares.tcl]
+spare_items $util $area
+
 # Return buffer: two SRAMs at the north edge of the band, R0 so that their
 # pins face south, either side of the AXI pins, with no cell in the keep-out
 set faults {}

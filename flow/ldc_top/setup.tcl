@@ -29,6 +29,9 @@ set block(retbuf_west) *retbuf_lo*
 set block(retbuf_east) *retbuf_hi*
 set block(retbuf_clearance) 20.16
 set block(retbuf_halo) 10.0
+# Region of each SRAM capture register below its DOUT pin
+set block(capture_width) 40.0
+set block(capture_depth) 30.24
 
 # Pins
 # North edge: AXI, read data low half by the west SRAM and high half by the
@@ -116,6 +119,32 @@ set block(scan_out) scan_out
 set block(scan_chains) 8
 set block(scan_exclude) {}
 set block(sync_patterns) {*sync* *meta*}
+
+# Spare cells (plan, Spare cells)
+# One module: the gates of a metal-only fix in a decoder, compare or state
+# machine, a 2:1 choice on two bits, a buffer for a long net and two reset
+# scan flops of the domain, and an open antenna diode for a fix that taps a partition output.
+# block(spare_modules) modules are shared out over the regions by register
+# count and placed at the centres of the registers' clusters (return buffer, fill distribution, fetch engine, configuration decoder and output slices).
+set block(spare_module) {
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_inv_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 2
+  sg13g2_xor2_1 1
+  sg13g2_buf_8 1
+  sg13g2_sdfrbpq_1 2
+  sg13g2_antennanp 1
+}
+set block(spare_modules) 16
+set block(spare_modules_max) 20
+set block(spare_min_registers) 50
+set block(spare_tie_fanout) 8
+set block(spare_distance) 250.0
+set block(spare_distance_margin) 20.0
+set block(spare_budget) 0.9
 
 # Clock tree
 set block(cts_cluster_size) 8

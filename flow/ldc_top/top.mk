@@ -11,8 +11,8 @@ ldc_top_SCAN_OUTPUTS := scan_out
 ldc_top_TEST_CONSTANTS := scan_en=0 test_mode=0
 
 # Layout that the check rules judge: the release top, or another folder laid
-# out as it is, such as the ECO's (TOP_LAYOUT=build/ldc_top_eco). The block
-# macros below take these defaults.
+# out as it is, such as an ECO's made on the release top's database. The
+# block macros below take these defaults.
 TOP_LAYOUT ?= $(BUILD)/ldc_top
 TOP_OTHER_LAYOUT := $(filter-out $(abspath $(BUILD)/ldc_top),$(abspath $(TOP_LAYOUT)))
 TOP_LAYOUT_ENV = $(subst BLOCK_BUILD=$(abspath $(BUILD)/ldc_top),BLOCK_BUILD=$(abspath $(TOP_LAYOUT)),$(ldc_top_ENV))
@@ -81,8 +81,10 @@ $(BUILD)/ldc_top/stamps/synth: $(TOP_TECH)
 $(eval $(call layout_stage,ldc_top,floorplan,1_floorplan,synth,flow/lib/floorplan.tcl,floorplan.tcl))
 $(eval $(call layout_stage,ldc_top,scan,2_scan,floorplan,flow/lib/scan_swap.tcl,))
 $(eval $(call layout_stage,ldc_top,pdn,3_pdn,scan,flow/lib/pdn.tcl,pdn.tcl check_tm2.tcl))
-$(eval $(call layout_stage,ldc_top,gplace,4_gplace,pdn,flow/lib/gplace.tcl,))
-$(eval $(call layout_stage,ldc_top,stitch,5_stitch,gplace,flow/lib/scan_stitch.tcl,))
+$(eval $(call layout_stage,ldc_top,gplace,4_gplace,pdn,flow/lib/gplace.tcl,regions.tcl))
+$(eval $(call layout_stage,ldc_top,spares,4_spares,gplace,flow/lib/spare_cells.tcl,))
+$(BUILD)/ldc_top/stamps/spares: flow/lib/spares.tcl
+$(eval $(call layout_stage,ldc_top,stitch,5_stitch,spares,flow/lib/scan_stitch.tcl,))
 $(eval $(call layout_stage,ldc_top,place,6_place,stitch,flow/ldc_top/place.tcl,figures.tcl))
 $(eval $(call layout_stage,ldc_top,cts,7_cts,place,flow/lib/cts.tcl,clock.tcl eco.tcl figures.tcl))
 $(eval $(call layout_stage,ldc_top,grt,8_grt,cts,flow/ldc_top/grt.tcl,antenna.tcl figures.tcl))
@@ -108,6 +110,8 @@ ifneq ($(TOP_OTHER_LAYOUT),)
 	  CHECK_DEF=$(abspath $(BUILD)/ldc_top/6_place.def) CHECK_LIMITS=$(abspath signoff/ldc_top.limits.toml) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/ldc_top/check_floorplan.tcl
 endif
+
+$(eval $(call spare_checks,ldc_top,$(TOP_TECH),$(ldc_top_CHECK_DEF),$(TOP_LAYOUT)/stamps/fill))
 
 # TopMetal2 spacing (TM2.bR) on the grid and on the final layout. An ECO
 # keeps the grid of the release top that it starts from, which was checked

@@ -6,7 +6,7 @@
 # a flop that looks like the first stage of a synchronizer.
 
 source [file dirname [info script]]/common.tcl
-flow::open_stage 4_gplace
+flow::open_stage 4_spares
 
 set db_block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
