@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the customer's requirements by reviewers who
 had no part in writing it, each working concrete cases through one class of
 fault: ordinary operation, limits and errors, and budgets. A second review
-later added the cases S1 to S4, and a review of the source-error ECO of
-release 1.2 the cases E1 to E4. Each row gives the failing case as it was
+later added the cases S1 to S4, a review of the source-error ECO of release
+1.2 the cases E1 to E4, and a review of the spare-cell revision of release
+1.3 the cases SP1 to SP5. Each row gives the failing case as it was
 shown, the fix in the plan (the specification, Cacoxenite-LDC plan), and the
 test or run that covers it. Bench runs are named by their ``+test`` value.
 
@@ -154,8 +155,8 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
      - The bench patch renews the run's expected image from the model with
        the new rule. Error beats are picked by the beat's address, so the
        model knows them without the beat order.
-     - ``errors`` (case ``errors``) on the ECO's RTL, and the same run seen
-       failing on release 1.1's RTL (make eco-bench-check). Every other run
+     - ``errors`` (case ``errors``), which was seen failing on release 1.1's
+       RTL when the change was made as an ECO in release 1.2. Every other run
        passes unchanged.
    * - E2
      - Substitution at the store's write data alone leaves the odd beat raw,
@@ -170,7 +171,7 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
      - ``errors`` (cases ``sources_a`` and ``sources_b``: even, odd,
        one-beat, first-after-another-camera and spare-register error beats
        counted from the ports, each camera with its own BORDER), and the
-       equivalence of the ECO's netlist with the patched RTL.
+       equivalence of each level's netlist with the RTL.
    * - E3
      - A frame's BORDER is copied inside the partition at ``CTRL.START``. A
        mid-frame BORDER write, meant for the next frame, would reach the
@@ -193,3 +194,59 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
        edge (a pulse one cycle late was seen to fail it), and the ``errors``
        sweep of alternating STATUS and AXI_ERRORS reads around each of 40
        error fetches, which resolves about four cycles.
+   * - SP1
+     - Twenty spare scan flops left off the chains: the floorplan check's
+       chain item counts every scan flop and needs all of them on a chain
+       (4,566 of 4,586 fails), and the chain trace reports each as on no
+       chain. A spare flop made after global placement with a tied clock
+       also forms a clock class of its tie cell and takes a chain.
+     - high
+     - The spare stage runs after global placement and before the scan
+       stitch, and each spare flop gets its domain's clock port, so the
+       stitch puts it on a chain of its domain and the shift simulation
+       tests it. Both scan checks count the spares as ordinary scan flops.
+     - The floorplan check's chain item and the scan shift simulation
+       through every chain, on the release layout.
+   * - SP2
+     - A spare flop with its clock and reset tied cannot join its domain in
+       metal alone: the nearest leaf net of the tree or a reset buffer is
+       already at the library's fan-out limit of 8 (release 1.2's ECO broke
+       it at two reset buffers), and a new buffer changes the base layers.
+     - medium
+     - Spare flops are joined to their domain's clock port, reset net and
+       scan enable before port buffering, design repair and the clock tree,
+       which buffer them within the limit. They are fixed but not
+       ``dont_touch``, since that stops the clock-tree builder.
+     - Sign-off's fan-out and clock checks with the spares in, and the spare
+       check on the final layout (clock, reset and scan enable driven).
+   * - SP3
+     - The top puts a diode at every gate that a partition drives, because the
+       partition's abstract carries no antenna areas. A later fix that taps a
+       partition output into a spare gate has no diode on its lower layers,
+       so the stricter antenna deck fails, or the fix adds a diode and
+       changes the base layers.
+     - medium
+     - Each module at the top holds an open ``sg13g2_antennanp`` for the
+       metal-only change to connect.
+     - The spare check's diode item, and the stricter antenna deck on the
+       release layout.
+   * - SP4
+     - Judging utilization on the final layout fails before any spare is
+       added: the final band reads 70.6% against the tolerance's 68%, and
+       the partition 65.5% against 66%. A module of 12 cells is about 180
+       um2, and a tie cell per pin about as much again.
+     - high
+     - Utilization stays judged on the placed layout and the final figure is
+       reported. The spares and their ties take at most 1.0 point in the
+       partition and 0.9 points in the band, with four shared ties a module.
+     - The floorplan check's spare_utilization item, with and without spares.
+   * - SP5
+     - Distance to a spare measured in a straight line through a bank strip:
+       a bank-output register south of bank 0 and a spare 145 um north of it
+       across the strip are over 1.3 mm apart by the only route, through the
+       opening. At the slow corner that wire costs about 0.9 ns more, past
+       the partition's setup slack.
+     - medium
+     - The distance is measured within the register's own region, on a grid
+       that crosses rows only and no macro or keep-out.
+     - The floorplan check's spare_distance item for each kind of spare.
