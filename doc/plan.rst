@@ -720,8 +720,9 @@ and the spares get at most 0.9 points: 16 modules (0.60), and up to 20.
 
 Distance. A fix reaches a spare and comes back, so it adds up to twice the
 distance d from the register to the spare in wire. At the slow corner a
-wire's 0.150 fF/um costs a 1x NAND-type driver 0.65 ps/um, a 1x NOR-type spare
-(``nor2_1``, ``a21oi_1``) 1.37 ps/um and ``o21ai_1`` 1.59 ps/um, and the
+wire's 0.148 fF/um (the partition's placement estimate) costs a 1x NAND-type
+driver 0.64 ps/um, a 1x NOR-type spare (``nor2_1``, ``a21oi_1``) 1.35 ps/um
+and ``o21ai_1`` 1.57 ps/um, and the
 wire's own RC adds about 9 ps at 250 um. Of the setup endpoints at the slow
 corner, 92% in the partition and 95% at the top have 1.0 ns or more (sign-off
 timing of the first layouts with spares), and we let a fix's wire take 0.5 ns
