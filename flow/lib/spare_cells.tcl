@@ -403,6 +403,39 @@ foreach r [array names members] {
   }
 }
 
+# Domain of each module's flops: the clock port that most of its cluster's
+# registers have. A domain with block(spare_min_registers) registers or more
+# that is no module's majority takes the module whose cluster holds most of
+# its registers, so that the configuration front end's cfg_clk gets spare
+# flops beside the core_clk logic around it.
+set domain_of {}
+set domain_count {}
+set held {}
+for {set index 0} {$index < [llength $centres]} {incr index} {
+  set ports {}
+  foreach reg [expr {[info exists clusters($index)] ? $clusters($index) : {}}] {
+    set port [clock_port $reg]
+    lappend ports $port
+    dict incr domain_count $port
+    dict set held $port $index [expr {[dict exists $held $port $index] ? [dict get $held $port $index] + 1 : 1}]
+  }
+  lappend domain_of [majority $ports]
+}
+foreach {port count} $domain_count {
+  if {$port eq {} || $count < $block(spare_min_registers) || $port in $domain_of} {
+    continue
+  }
+  set best {}
+  set best_n 0
+  dict for {index n} [dict get $held $port] {
+    if {$n > $best_n} {
+      set best $index
+      set best_n $n
+    }
+  }
+  lset domain_of $best $port
+}
+
 set number 0
 set summary {}
 set made {}
@@ -410,14 +443,9 @@ set index 0
 foreach centre $centres {
   lassign $centre r cx cy
   set cluster [expr {[info exists clusters($index)] ? $clusters($index) : {}}]
+  set port [lindex $domain_of $index]
   incr index
-  # Domain of the module's flops: the clock, reset and unit that most of
-  # its cluster's registers have
-  set ports {}
-  foreach reg $cluster {
-    lappend ports [clock_port $reg]
-  }
-  set port [majority $ports]
+  # Reset and unit: those of most of its cluster's registers on that clock
   set resets {}
   set units {}
   foreach reg $cluster {
