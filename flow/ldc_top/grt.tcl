@@ -13,7 +13,7 @@ global_route -congestion_report_file $flow::reports/8_grt.congestion.rpt
 estimate_parasitics -global_routing
 repair_design {*}[flow::hook repair_design_args]
 repair_timing -setup -setup_margin [flow::setup_margin grt]
-repair_timing -hold -hold_margin [flow::hold_margin]
+repair_timing -hold -hold_margin [flow::hold_margin] {*}[flow::hold_repair_args]
 
 # Diodes after the last repair, so that no repair buffer parts a diode from its pin
 top::add_partition_diodes

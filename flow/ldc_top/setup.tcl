@@ -165,3 +165,9 @@ set block(corner_net_derate) {0.836 1.176}
 
 # Margins in ns, on top of the kit's where larger
 set block(hold_margin) 0.10
+# Hold repair keeps this much setup slack. The pixel ready inputs fan out to
+# both output registers of a slice; their short paths need hold buffers, and
+# on the shared trunk those cost the long paths to the skid registers up to
+# 0.34 ns at the slow corner, while the fast corner's hold there ended 0.17 ns
+# over its margin.
+set block(hold_setup_margin) 0.25

@@ -137,6 +137,15 @@ proc flow::setup_margin {stage} {
   return $margin
 }
 
+# Setup slack that hold repair must leave, where the block sets one
+proc flow::hold_repair_args {} {
+  global block
+  if {[info exists block(hold_setup_margin)]} {
+    return [list -setup_margin $block(hold_setup_margin)]
+  }
+  return {}
+}
+
 proc flow::hold_margin {} {
   global tech block
   expr {max($tech(hold_margin), $block(hold_margin))}

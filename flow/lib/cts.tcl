@@ -14,7 +14,7 @@ source $flow::block_dir/eco.tcl
 estimate_parasitics -placement
 repair_design {*}[flow::hook repair_design_args]
 repair_timing -setup -setup_margin [flow::setup_margin cts]
-repair_timing -hold -hold_margin [flow::hold_margin]
+repair_timing -hold -hold_margin [flow::hold_margin] {*}[flow::hold_repair_args]
 detailed_placement
 check_placement
 
