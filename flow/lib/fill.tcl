@@ -8,6 +8,15 @@ filler_placement $tech(fill_cells)
 global_connect
 check_placement
 
+# Placement regions have served, and OpenROAD's placement check stops on the
+# groups of a finished layout (a vector range error), so none leaves the flow
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Saved ahead of extraction, which can drop the router's patches
 flow::save_stage 10_fill
 file mkdir $flow::build/final
