@@ -508,7 +508,7 @@ R beat costs one SRAM access. An odd beat and its partner give four quads::
 The store is a ring, so its depth bounds the reads in flight: 256 even beats
 and their partners.
 
-Error beats (from release 1.2)
+Error beats
    The substitution of the interface's source errors is made where a beat
    leaves the R slice (the beat register, with the spare register ahead of
    it), and not at the slice's input. There the span register holds the beat's
@@ -715,8 +715,9 @@ placed against 66%, 2.4 points or 32,300 um2 of its 1,345,878 um2 core, and we
 give the spares at most 1.0 point, so that repair and legalisation keep the
 rest. That is 32 modules (0.69 points), and up to 44 (0.94) where the
 distance below needs more. The top's band of 780,620 um2 was at 66.3%; with
-the source-error logic in the RTL it places at 67.0%, so one point is left,
-and the spares get at most 0.9 points: 16 modules (0.60), and up to 20.
+the source-error logic in the RTL it places at 66.7% without spares, so about
+one point is left, and the spares get at most 0.9 points: 16 modules (0.60),
+and up to 20.
 
 Distance. A fix reaches a spare and comes back, so it adds up to twice the
 distance d from the register to the spare in wire. At the slow corner a

@@ -201,3 +201,39 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `release 1.2 <release-1.2.rst>`_
+     - ldc_top (ECO)
+     - sign-off and release, PASS
+     - +0.279
+     - 0
+     - +0.123
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `spare cells, first top <spare-cells.rst>`_
+     - ldc_top
+     - sign-off timing only
+     - +0.064 (SRAM to capture register, 850 um away)
+     - 0
+     - +0.123
+     -
+     -
+     - 2819.52 x 2328.48 um
+   * - `spare cells, capture slots <spare-cells.rst>`_
+     - ldc_top
+     - flat timing
+     - -0.027 (flat, pixel ready port)
+     - -0.175 (flat)
+     - +0.076 (flat)
+     -
+     -
+     - 2819.52 x 2328.48 um
+   * - `spare cells, hold repair keeps setup <spare-cells.rst>`_
+     - ldc_top
+     - flat timing
+     - +0.108 (flat), +0.163 (flow)
+     - 0
+     - +0.076 (flat), +0.101 (flow)
+     -
+     -
+     - 2819.52 x 2328.48 um
