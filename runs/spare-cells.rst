@@ -4,9 +4,9 @@ Spare cells
 Release 1.3 lays both levels out afresh with the source-error change in the
 RTL and spare modules in the base layers (plan, Spare cells). The spare stage
 runs after global placement and before the scan stitch, repair and the
-clock tree. All figures below are from the release run (``runs/release-1.3.rst``)
-unless a line says otherwise; its layouts are the same files as the working
-builds that the commits were measured on.
+clock tree. All figures below are from the release run (run record, Release
+1.3) unless a line says otherwise; its layouts are the same files as the
+working builds that the commits were measured on.
 
 Plan against layout
 -------------------
@@ -135,7 +135,7 @@ What failed on the way
 Against release 1.2
 -------------------
 
-Release 1.2's figures are from its release run (``runs/release-1.2.rst``),
+Release 1.2's figures are from its release run (run record, Release 1.2),
 with the ECO's top; release 1.3's from this release's run. Slack is in ns
 from the sign-off command, setup at slow, typical and fast, hold at fast.
 
