@@ -262,10 +262,10 @@ reset values below are taken at ``core_rst_n``.
      - state and sticky errors of the camera
    * - ``0x07``
      - IRQ_EN
-     - ``[0]`` DONE, ``[1]`` SLOT, ``[2]`` ERROR
+     - ``[0]`` DONE, ``[1]`` SLOT, ``[2]`` ERROR, ``[3]`` SOURCE_ERROR
      - RW
      - 0
-     - interrupt enables of the camera
+     - interrupt enables of the camera (bit 3 from release 1.4)
 
 .. list-table:: STATUS bits (camera)
    :header-rows: 1
@@ -326,9 +326,34 @@ the error bits of bits 8 to 12 follow the partition's events within 8 cycles
 of ``core_clk``, so a read right after ``CTRL.START`` can still show the state
 before it. SOURCE_ERROR is set on the edge on which AXI_ERRORS counts its
 beat. A set and a
-clear in one cycle leave the bit set. The camera's interrupt is pending when
-``DONE`` and ``IRQ_EN.DONE``, or ``SLOT_EVENT`` and ``IRQ_EN.SLOT``, or any of
-bits 8 to 13 and ``IRQ_EN.ERROR`` are set (bit 13 from release 1.2).
+clear in one cycle leave the bit set.
+
+The camera's interrupt is pending when ``DONE`` and ``IRQ_EN.DONE``, or
+``SLOT_EVENT`` and ``IRQ_EN.SLOT``, or any of bits 8 to 12 and
+``IRQ_EN.ERROR``, or ``SOURCE_ERROR`` and ``IRQ_EN.SOURCE_ERROR`` are set.
+This rule holds from release 1.4. In releases 1.2 and 1.3, SOURCE_ERROR
+counted under ``IRQ_EN.ERROR`` with bits 8 to 12, and IRQ_EN had no bit 3, so
+that a driver could not take the configuration errors without the source
+errors. The decoder writes one register a cycle, so a W1C of STATUS and a
+write of IRQ_EN of one camera are at least a cycle apart. The interrupt
+follows the STATUS bits and IRQ_EN as they stand after each edge, one
+``core_clk`` cycle later. Where requests meet:
+
+- An IRQ_EN write in the cycle in which a beat sets SOURCE_ERROR takes effect
+  on the same edge as the set, so the new ``IRQ_EN.SOURCE_ERROR`` alone
+  decides whether that set raises the interrupt.
+- An IRQ_EN write in the cycle after a set finds SOURCE_ERROR already set.
+  Writing ``IRQ_EN.SOURCE_ERROR`` as 1 raises the interrupt, and writing it as
+  0 drops the part that SOURCE_ERROR held.
+- A W1C of SOURCE_ERROR followed by an IRQ_EN write in the next cycle clears
+  the bit first, so the write enables nothing until a later beat sets it
+  again.
+- A set and a clear of SOURCE_ERROR in one cycle leave the bit set, and the
+  interrupt stays pending under ``IRQ_EN.SOURCE_ERROR``.
+- A reset of ``core_rst_n`` alone clears IRQ_EN and STATUS, so a pending
+  interrupt drops. A reset of ``cfg_rst_n`` alone keeps both, so the
+  interrupt is still pending after it, and ``cfgo_irq``, which is low while
+  the configuration domain is in reset, shows it again once that reset ends.
 
 .. list-table:: Global registers
    :header-rows: 1
