@@ -286,3 +286,4 @@ ci:
 -include scripts/checks/liberty.mk
 -include flow/handoff.mk
 -include tb/bench.mk
+-include eco/eco.mk
