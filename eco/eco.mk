@@ -64,5 +64,75 @@ $(ECO)/stamps/map: $(ECO)/stamps/synth $(ECO_START)/stamps/fill flow/ldc_top_eco
 .PHONY: eco-map
 eco-map: $(ECO)/stamps/map
 
+# Layout: the connections on the routed start, the changed nets routed with
+# every other net held, and the finish without new cells
+ECO_ROUTE_LAYERS := Metal1 Metal4
+ECO_COMMON := $(ldc_top_COMMON)
+ECO_LAYOUT_ENV = $(ECO_ENV) ECO_START=$(abspath $(ECO_START)/10_fill.odb) ECO_EDITS=$(abspath $(ECO)/eco_edits.tcl) \
+  ECO_ROUTE_LAYERS="$(ECO_ROUTE_LAYERS)"
+
+$(ECO)/stamps/edit: $(ECO)/stamps/map flow/ldc_top_eco/edit.tcl $(ECO_COMMON) $(call missing,$(ECO)/8_eco.odb)
+	@$(STAMP) $@ --inputs $(filter-out FORCE,$^) $(ECO)/eco_edits.tcl $(ECO_START)/10_fill.odb --settings THREADS=$(THREADS) \
+	  --outputs $(ECO)/8_eco.odb --log $(ECO)/logs/edit.log -- \
+	  env $(ECO_LAYOUT_ENV) $(LAYOUT) flow/ldc_top_eco/edit.tcl
+	@grep -h '^FLOW ' $(ECO)/logs/edit.log || true
+
+$(ECO)/stamps/route: $(ECO)/stamps/edit flow/ldc_top_eco/route.tcl flow/ldc_top_eco/splice_routes.py \
+    flow/ldc_top_eco/reload.tcl $(ECO_COMMON) $(call missing,$(ECO)/9_route.odb)
+	@$(STAMP) $@ --inputs $(filter-out FORCE,$^) --settings THREADS=$(THREADS) "$(ECO_ROUTE_LAYERS)" \
+	  --outputs $(ECO)/9_route.odb --log $(ECO)/logs/route.log -- \
+	  bash -c 'set -e; rm -f $(ECO)/9_route.released; \
+	    for round in 1 2 3 4 5; do \
+	      status=0; env $(ECO_LAYOUT_ENV) $(LAYOUT) flow/ldc_top_eco/route.tcl || status=$$?; \
+	      [ $$status -eq 3 ] || break; \
+	    done; \
+	    [ $$status -eq 0 ] || { echo "FLOW 9_route failed (exit $$status)"; exit 1; }; \
+	    cat $(ECO)/8_eco.nets $$(ls $(ECO)/9_route.released 2>/dev/null) > $(ECO)/9_route.nets; \
+	    $(PYTHON) flow/ldc_top_eco/splice_routes.py --edited $(ECO)/8_eco.def --routed $(ECO)/9_route.routed.def \
+	      --nets $(ECO)/9_route.nets --output $(ECO)/9_route.spliced.def; \
+	    env $(ECO_LAYOUT_ENV) $(LAYOUT) flow/ldc_top_eco/reload.tcl'
+	@grep -h '^FLOW \|^splice_routes:' $(ECO)/logs/route.log || true
+
+$(ECO)/stamps/fill: $(ECO)/stamps/route flow/ldc_top_eco/finish.tcl $(ECO_COMMON) $(call missing,$(ECO)/10_fill.odb)
+	@$(STAMP) $@ --inputs $(filter-out FORCE,$^) --settings THREADS=$(THREADS) \
+	  --outputs $(ECO)/10_fill.odb --log $(ECO)/logs/fill.log -- \
+	  env $(ECO_LAYOUT_ENV) $(LAYOUT) flow/ldc_top_eco/finish.tcl
+	@grep -h '^FLOW ' $(ECO)/logs/fill.log || true
+
+# GDS and extraction at the RC corners, as for the top
+$(ECO)/stamps/gds: $(ECO)/stamps/fill flow/lib/gds_merge.py flow/lib/stamp.py $(CAM_VIEWS)/ldc_cam.lef $(CAM_GDS) \
+    $(call missing,$(ECO)/final/ldc_top.gds)
+	@$(STAMP) $@ --inputs $(filter-out FORCE,$^) $(ECO)/final/ldc_top.def --settings "$(ldc_top_KIT_MACROS)" \
+	  --outputs $(ECO)/final/ldc_top.gds --log $(ECO)/logs/gds.log -- \
+	  $(KLAYOUT_PYTHON) flow/lib/gds_merge.py --tech $(TOP_TECH) --def $(ECO)/final/ldc_top.def \
+	  --top ldc_top --macros $(ldc_top_KIT_MACROS) --block-lef $(CAM_VIEWS)/ldc_cam.lef --block-gds $(CAM_GDS) \
+	  --output $(ECO)/final/ldc_top.gds
+	@grep -h '^FLOW ' $(ECO)/logs/gds.log || true
+
+$(ECO)/stamps/rcx: $(ECO)/stamps/fill flow/lib/extract.tcl flow/ldc_top/setup.tcl $(TOP_TECH) flow/lib/stamp.py \
+    $(call missing,$(foreach corner,slow typ fast,$(ECO)/rcx/ldc_top.$(corner).spef))
+	@mkdir -p $(ECO)/rcx
+	@$(STAMP) $@ --inputs $(filter-out FORCE,$^) $(ECO)/final/ldc_top.def \
+	  --outputs $(foreach corner,slow typ fast,$(ECO)/rcx/ldc_top.$(corner).spef) --log $(ECO)/logs/extract.log -- \
+	  env TECH_SETUP=$(abspath $(TOP_TECH)) EXTRACT_BLOCK_DIR=$(abspath flow/ldc_top) \
+	  EXTRACT_DEF=$(abspath $(ECO)/final/ldc_top.def) EXTRACT_PREFIX=$(abspath $(ECO)/rcx/ldc_top) \
+	  $(OPENROAD_RUN) flow/lib/extract.tcl
+	@grep -h '^extract:' $(ECO)/logs/extract.log || true
+
+.PHONY: eco eco-edit eco-route eco-fill eco-gds eco-extract eco-equivalence
+eco-edit: $(ECO)/stamps/edit
+eco-route: $(ECO)/stamps/route
+eco-fill: $(ECO)/stamps/fill
+eco-gds: $(ECO)/stamps/gds
+eco-extract: $(ECO)/stamps/rcx
+eco: eco-gds eco-extract
+
+# The ECO's routed netlist against the patched RTL
+eco-equivalence: $(ECO)/stamps/fill
+	$(EQUIVALENCE) --tech $(TOP_TECH) --top ldc_top --rtl $(ECO_RTL) --macros $(ldc_top_MACROS) \
+	  --netlist $(ECO)/final/ldc_top.v --stages $(ECO)/synth/stages \
+	  --workdir $(ECO)/equivalence --clocks $(ldc_top_CLOCKS) \
+	  --remove-ports $(ldc_top_SCAN_OUTPUTS) --constants $(ldc_top_TEST_CONSTANTS)
+
 # Bench, model and case patches of the ECO
 -include eco/bench.mk

@@ -120,3 +120,35 @@ load_ff = 15
 # The layout is built with the kit's own LEF
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# A metal-only change: the start's cells in their places, fill included, its
+# pins and outline, and every layer above Metal4, which the ECO's routes do
+# not reach (ECO record, Estimate)
+[frozen]
+start = "build/ldc_top/final/ldc_top.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "the ECO of release 1.4 is made on the routed release 1.3 top with its spare cells, in Metal1 to Metal4 and their vias"
+
+# Targets of the ECO (ECO record, Estimate): no cell added, removed, moved or
+# resized, and no net rerouted beyond the ECO's 46 and the 4 neighbours that
+# the route stage may release
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50

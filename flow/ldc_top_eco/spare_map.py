@@ -187,6 +187,7 @@ def main():
     parser.add_argument("--kept-layers", nargs="*", default=[],
                         help="layers that the ECO keeps: no net that it reroutes may have wires there")
     parser.add_argument("--inserted-ports", default=r"scan_out\[\d+\]")
+    parser.add_argument("--max-fanout", type=int, default=8, help="loads that a net may have after the ECO")
     parser.add_argument("--vectors", type=int, default=32768)
     parser.add_argument("--edits", required=True, help="Tcl edits to write")
     parser.add_argument("--used", required=True, help="JSON list of the used spares and their pins")
@@ -305,7 +306,8 @@ def main():
         # The select, in either polarity, and the data where it selects
         selects = [(net, polarity) for net, (driver, _) in start.driver.items()
                    for polarity in (1, 0)
-                   if driver and start_words.of(net) == (select if polarity else ~select & mask)]
+                   if driver and start_words.of(net) == (select if polarity else ~select & mask)
+                   and len(edited.loads[net]) < args.max_fanout]
         if not selects:
             fail(f"no routed net carries the write select of {inst}")
         select_net, polarity = min(selects, key=lambda s: (bool(net_layers[s[0]] & kept),
@@ -326,7 +328,8 @@ def main():
             forced_data.append(words.of(data_net))
         if forced_data[0] != forced_data[1] or forced_data[0] in (0, mask):
             fail(f"holding the write select of {inst} high does not give its data")
-        data = [net for net, (driver, _) in start.driver.items() if driver and start_words.of(net) == forced_data[0]]
+        data = [net for net, (driver, _) in start.driver.items() if driver and start_words.of(net) == forced_data[0]
+                and len(edited.loads[net]) < args.max_fanout]
         if not data:
             fail(f"no routed net carries the write data of {inst}")
         data_net_start = min(data, key=lambda n: (bool(net_layers[n] & kept), distance(place_of_net(n) or (0, 0), places[flop]),
@@ -545,6 +548,9 @@ def main():
 
     # Edits, used spares and changed nets
     nets = sorted(n for n in edited.changed if not n.startswith("<"))
+    crowded = sorted(n for n in nets if len(edited.loads[n]) > max(args.max_fanout, len(start.loads.get(n, []))))
+    if crowded:
+        fail(f"nets over the fan-out limit of {args.max_fanout} after the ECO: {crowded}")
     on_kept = sorted(n for n in nets if net_layers[n] & kept)
     if on_kept:
         fail(f"nets that the ECO reroutes have wires on kept layers: {on_kept}")
@@ -562,8 +568,12 @@ def main():
     used = {}
     for inst in sorted(taken):
         used[inst] = {p: n for p, n in sorted(edited.conns[inst].items()) if p not in ("VDD", "VSS")}
+    tied = collections.defaultdict(list)
+    for removal in report["removed"]:
+        tied[removal["tie"]].append(removal["pin"])
     with open(args.used, "w", encoding="utf-8") as out:
-        json.dump({"written_by": "flow/ldc_top_eco/spare_map.py", "spares": used}, out, indent=1)
+        json.dump({"written_by": "flow/ldc_top_eco/spare_map.py", "spares": used, "tied": dict(sorted(tied.items()))},
+                  out, indent=1)
         out.write("\n")
     kinds = collections.Counter(kind_of(i) for i in taken)
     modules = collections.Counter(SPARE.fullmatch(i).group(1) for i in taken)
