@@ -205,6 +205,7 @@ define spare_checks
 $(1)-check-spares: $(4)
 	env TECH_SETUP=$$(abspath $(2)) CHECK_BLOCK_DIR=$$(abspath flow/$(1)) \
 	  CHECK_DEF=$$(abspath $(3)) CHECK_SPARE_DEF=$$(abspath $(BUILD)/$(1)/4_spares.def) \
+	  $$(if $$($(1)_USED_SPARES),CHECK_USED_SPARES=$$(abspath $$($(1)_USED_SPARES))) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_spares_final.tcl
 
 $(1)-check-spares-fault: $(4)
@@ -216,11 +217,24 @@ $(1)-check-spares-fault: $(4)
 	@grep '^spare_fault:' $(BUILD)/$(1)/logs/spare_fault.log
 	@env TECH_SETUP=$$(abspath $(2)) CHECK_BLOCK_DIR=$$(abspath flow/$(1)) \
 	  CHECK_DEF=$$(abspath $(BUILD)/$(1)/spare_fault/$(1).def) CHECK_SPARE_DEF=$$(abspath $(BUILD)/$(1)/4_spares.def) \
+	  $$(if $$($(1)_USED_SPARES),CHECK_USED_SPARES=$$(abspath $$($(1)_USED_SPARES))) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_spares_final.tcl > $(BUILD)/$(1)/logs/spare_fault_check.log 2>&1; \
 	status=$$$$?; grep -E '^(PASS|FAIL) ' $(BUILD)/$(1)/logs/spare_fault_check.log; \
 	if [ $$$$status -ne 0 ] && [ $$$$(grep -cE '^FAIL  spare_(unmoved|inputs|outputs) ' $(BUILD)/$(1)/logs/spare_fault_check.log) = 3 ]; then \
 	  echo "PASS  spare check fails on the faulted copy: moved, input off its tie, output used"; \
 	else echo "FAIL  spare check does not catch the faulted copy"; exit 1; fi
+	@if [ -n "$$($(1)_USED_SPARES)" ]; then \
+	  $(PYTHON) scripts/used_spares_fault.py $$($(1)_USED_SPARES) $(BUILD)/$(1)/spare_fault/used_spares.json || exit 1; \
+	  env TECH_SETUP=$$(abspath $(2)) CHECK_BLOCK_DIR=$$(abspath flow/$(1)) \
+	    CHECK_DEF=$$(abspath $(3)) CHECK_SPARE_DEF=$$(abspath $(BUILD)/$(1)/4_spares.def) \
+	    CHECK_USED_SPARES=$$(abspath $(BUILD)/$(1)/spare_fault/used_spares.json) \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_spares_final.tcl > $(BUILD)/$(1)/logs/spare_list_fault.log 2>&1; \
+	  status=$$$$?; grep -E '^FAIL ' $(BUILD)/$(1)/logs/spare_list_fault.log | cut -c1-160; \
+	  if [ $$$$status -ne 0 ] && [ $$$$(grep -cE '^FAIL ' $(BUILD)/$(1)/logs/spare_list_fault.log) = 1 ] \
+	      && grep -q '^FAIL  spare_used ' $(BUILD)/$(1)/logs/spare_list_fault.log; then \
+	    echo "PASS  spare check fails on a faulted list of used spares"; \
+	  else echo "FAIL  spare check does not catch the faulted list of used spares"; exit 1; fi; \
+	fi
 endef
 
 # Camera partition

@@ -3,7 +3,9 @@
 # 'check' procedure and the block's settings loaded. Items:
 #
 #   spare_kinds        spares of each kind and their ties, against the module
-#                      of the settings, and the module count against the plan
+#                      of the settings, and the module count against the plan;
+#                      with CHECK_USED_SPARES, the list of a metal-only ECO,
+#                      also the spares that it left of each kind
 #   spare_distance     the largest distance from a register to the nearest
 #                      spare of each kind, through the register's own region
 #   spare_utilization  utilization with and without the spares, and their
@@ -50,8 +52,31 @@ proc spare_items {util_with area_base} {
   if {$n < $block(spare_modules) || $n > $block(spare_modules_max)} {
     lappend faults "$n modules, plan $block(spare_modules) to $block(spare_modules_max)"
   }
+  set left ""
+  if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+    package require json
+    set file [open $::env(CHECK_USED_SPARES)]
+    set used [dict get [json::json2dict [read $file]] spares]
+    close $file
+    set used_counts {}
+    foreach name [dict keys $used] {
+      set inst [$db_block findInst $name]
+      if {$inst eq "NULL" || ![spares::is_spare $inst]} {
+        lappend faults "used spare $name missing"
+        continue
+      }
+      dict incr used_counts [spares::kind_of [[$inst getMaster] getName]]
+    }
+    set kept {}
+    foreach {kind count} [spares::module_kinds] {
+      set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      set taken [expr {[dict exists $used_counts $kind] ? [dict get $used_counts $kind] : 0}]
+      lappend kept "$kind [expr {$have - $taken}]"
+    }
+    set left "; after the ECO's [dict size $used] used spares, left: [join $kept {, }]"
+  }
   check spare_kinds [expr {$n > 0 && [llength $faults] == 0}] \
-    "$n modules: [join $parts {, }], ties $ties[expr {[llength $faults] ? "; [join $faults {, }]" : ""}]"
+    "$n modules: [join $parts {, }], ties $ties$left[expr {[llength $faults] ? "; [join $faults {, }]" : ""}]"
 
   # Distances through the register's own region
   spares::build_grid

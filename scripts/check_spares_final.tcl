@@ -11,6 +11,10 @@
 #   spare_outputs   gate outputs open; flop outputs open or on a scan chain
 #                   (scan data pins and scan outputs, through repeaters)
 #   spare_diodes    the top's antenna diodes open
+#   spare_used      with CHECK_USED_SPARES, the list of a metal-only ECO: each
+#                   spare that it used is connected exactly as listed, and is
+#                   left out of the two items above, and its ties may drive
+#                   the gate inputs that it lists; the spares left by kind
 #
 # The first two read the spare stage's DEF as text, since the tool holds one
 # design at a time.
@@ -71,6 +75,24 @@ proc placed_spares {path} {
   }
   close $file
   return $found
+}
+
+set used {}
+set tied {}
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+  if {[catch {
+    package require json
+    set file [open $::env(CHECK_USED_SPARES)]
+    set listed [json::json2dict [read $file]]
+    close $file
+    set used [dict get $listed spares]
+    set tied [dict get $listed tied]
+  } message]} {
+    fail_run "reading the used spares: $message"
+  }
+  if {[dict size $used] == 0} {
+    fail_run "$::env(CHECK_USED_SPARES) lists no spare"
+  }
 }
 
 if {[catch {
@@ -171,6 +193,9 @@ set moved {}
 set bad_inputs {}
 set bad_outputs {}
 set bad_diodes {}
+set bad_used {}
+set used_kinds {}
+set left_kinds {}
 set diodes 0
 set gates 0
 set flops 0
@@ -193,9 +218,14 @@ dict for {name place} $placed {
   }
   if {[spares::is_tie $inst]} {
     incr ties
+    set allowed [expr {[dict exists $tied $name] ? [dict get $tied $name] : {}}]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         foreach load [loads_of [$iterm getNet]] {
+          if {![string match *dbBTerm* $load]
+              && "[string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]" in $allowed} {
+            continue
+          }
           if {[string match *dbBTerm* $load] || ![spares::is_spare [$load getInst]]} {
             lappend bad_outputs "$name drives [expr {[string match *dbBTerm* $load] ? [$load getName] : [[$load getInst] getName]}]"
           }
@@ -213,6 +243,25 @@ dict for {name place} $placed {
     }
     continue
   }
+  set kind [spares::kind_of $master]
+  if {[dict exists $used $name]} {
+    dict incr used_kinds $kind
+    set want [dict get $used $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      # The list has the netlist's names, the database escapes brackets
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [string map {\\ ""} [[$iterm getNet] getName]]}]
+      set listed [expr {[dict exists $want $pin] ? [dict get $want $pin] : ""}]
+      if {$net ne $listed} {
+        lappend bad_used "$name/$pin on [expr {$net eq "" ? "nothing" : $net}], listed [expr {$listed eq "" ? "open" : $listed}]"
+      }
+    }
+    continue
+  }
+  dict incr left_kinds $kind
   set flop [info exists scan_data($master)]
   if {$flop} { incr flops } else { incr gates }
   foreach iterm [$inst getITerms] {
@@ -258,7 +307,17 @@ check spare_unmoved [expr {[llength $moved] == 0}] \
 check spare_inputs [expr {[llength $bad_inputs] == 0}] \
   "$gates gates and $flops flops, [llength $bad_inputs] inputs off their ties or undriven[expr {[llength $bad_inputs] ? ": [join [lrange $bad_inputs 0 4] {, }]" : ""}]"
 check spare_outputs [expr {[llength $bad_outputs] == 0}] \
-  "$ties ties drive spares only; gate outputs open, flop outputs open or on a chain; [llength $bad_outputs] faults[expr {[llength $bad_outputs] ? ": [join [lrange $bad_outputs 0 4] {, }]" : ""}]"
+  "$ties ties drive spares[expr {[dict size $tied] ? " and the ECO's listed inputs" : ""}] only; gate outputs open, flop outputs open or on a chain; [llength $bad_outputs] faults[expr {[llength $bad_outputs] ? ": [join [lrange $bad_outputs 0 4] {, }]" : ""}]"
+if {[dict size $used] > 0} {
+  set missing_used [lmap name [dict keys $used] {expr {[dict exists $placed $name] ? [continue] : $name}}]
+  set parts {}
+  dict for {kind count} [lsort -stride 2 $left_kinds] {
+    set taken [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
+    lappend parts "$kind $count left ($taken used)"
+  }
+  check spare_used [expr {[llength $bad_used] == 0 && [llength $missing_used] == 0}] \
+    "[dict size $used] used spares connected as [file tail $::env(CHECK_USED_SPARES)] lists[expr {[llength $bad_used] ? ", [llength $bad_used] pins not: [join [lrange $bad_used 0 4] {, }]" : ""}][expr {[llength $missing_used] ? "; not spares of the stage: [lrange $missing_used 0 4]" : ""}]; left: [join $parts {, }]"
+}
 set want_diodes [expr {[lsearch -exact $block(spare_module) $tech(antenna_cell)] >= 0}]
 check spare_diodes [expr {[llength $bad_diodes] == 0 && (!$want_diodes || $diodes > 0)}] \
   "$diodes open antenna diodes[expr {$want_diodes ? "" : " (none in this level's module)"}][expr {[llength $bad_diodes] ? "; connected: [join [lrange $bad_diodes 0 4] {, }]" : ""}]"

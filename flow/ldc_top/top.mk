@@ -103,7 +103,8 @@ TECH := $(KIT_TECH)
 ldc_top-check-floorplan: $(TOP_PLACED_STAMP)
 	env TECH_SETUP=$(abspath $(TOP_TECH)) CHECK_BLOCK_DIR=$(abspath flow/ldc_top) \
 	  CHECK_DEF=$(abspath $(ldc_top_PLACED_DEF)) CHECK_LIMITS=$(abspath signoff/ldc_top.limits.toml) \
-	  $(if $(TOP_OTHER_LAYOUT),CHECK_SKIP=utilization CHECK_SKIP_REASON="a placement figure that is judged on the start's placed DEF") \
+	  $(if $(TOP_OTHER_LAYOUT),CHECK_SKIP="utilization spare_utilization" CHECK_SKIP_REASON="placement figures that are judged on the start's placed DEF") \
+	  $(if $(ldc_top_USED_SPARES),CHECK_USED_SPARES=$(abspath $(ldc_top_USED_SPARES))) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/ldc_top/check_floorplan.tcl
 ifneq ($(TOP_OTHER_LAYOUT),)
 	env TECH_SETUP=$(abspath $(TOP_TECH)) CHECK_BLOCK_DIR=$(abspath flow/ldc_top) \
@@ -111,6 +112,8 @@ ifneq ($(TOP_OTHER_LAYOUT),)
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/ldc_top/check_floorplan.tcl
 endif
 
+# A metal-only ECO's layout lists the spares that it used
+ldc_top_USED_SPARES = $(if $(TOP_OTHER_LAYOUT),$(TOP_LAYOUT)/used_spares.json)
 $(eval $(call spare_checks,ldc_top,$(TOP_TECH),$(ldc_top_CHECK_DEF),$(TOP_LAYOUT)/stamps/fill))
 
 # TopMetal2 spacing (TM2.bR) on the grid and on the final layout. An ECO
