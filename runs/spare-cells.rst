@@ -137,7 +137,8 @@ Against release 1.2
 
 Release 1.2's figures are from its release run (run record, Release 1.2),
 with the ECO's top; release 1.3's from this release's run. Slack is in ns
-from the sign-off command, setup at slow, typical and fast, hold at fast.
+from the sign-off figures of each run's ``report.json``, setup at slow,
+typical and fast, hold at fast.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +151,7 @@ from the sign-off command, setup at slow, typical and fast, hold at fast.
      - +0.276 / +2.063 / +2.857
    * - ldc_cam shift setup
      - +12.922 / +14.077 / +14.696
-     - +13.547 / +14.491 / +15.030
+     - +12.071 / +13.553 / +14.362
    * - ldc_cam hold, both modes (slow / typ / fast)
      - +0.355 / +0.211 / +0.104
      - +0.306 / +0.179 / +0.092
@@ -159,7 +160,7 @@ from the sign-off command, setup at slow, typical and fast, hold at fast.
      - +0.297 / +0.972 / +1.352
    * - ldc_top shift setup
      - +15.114 / +16.971 / +18.030
-     - +14.737 / +16.719 / +17.805
+     - +14.732 / +16.719 / +17.805
    * - ldc_top hold, both modes (slow / typ / fast)
      - +0.385 / +0.225 / +0.123
      - +0.357 / +0.181 / +0.097
@@ -203,6 +204,17 @@ from the sign-off command, setup at slow, typical and fast, hold at fast.
 The partition's synthesis changed with the new wire fit (the RTL did not),
 and its setup at slow lost 0.048 ns and its hold at fast 0.012 ns against
 release 1.2; both meet the limits, and the hold is under the flow's own
-margin of 0.10 ns (README, Open items). The worst DC current in the
+margin of 0.10 ns (README, Open items). In shift mode the partition's setup
+at slow lost 0.851 ns and the top's 0.382 ns. Both stay over 12 ns on the
+40 ns shift clock, and in the partition the worst path is still the
+recovery of ``core_rst_n``. The worst DC current in the
 partition rose from 12.9% to 19.1% of the limit, on the VSS Metal1 rails;
-that rise was not traced to a cause and is listed as open.
+the cause, the em-check's default activity on the resynthesized datapath, is
+traced in the run record Partition: supply current of the em-check.
+
+This table first gave release 1.3's shift setup as +13.547 / +14.491 / +15.030
+ns in the partition and +14.737 ns at slow at the top. Those are the release
+run's setup items alone, without recovery and output setup, while release
+1.2's column holds the sign-off figures, so the partition appeared to gain
+0.625 ns at slow. The values now are the release run's sign-off figures
+from its ``report.json`` (run record, Release 1.3, Correction).
