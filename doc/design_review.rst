@@ -5,8 +5,9 @@ The plan was reviewed against the customer's requirements by reviewers who
 had no part in writing it, each working concrete cases through one class of
 fault: ordinary operation, limits and errors, and budgets. A second review
 later added the cases S1 to S4, a review of the source-error ECO of release
-1.2 the cases E1 to E4, and a review of the spare-cell revision of release
-1.3 the cases SP1 to SP5. Each row gives the failing case as it was
+1.2 the cases E1 to E4, a review of the spare-cell revision of release
+1.3 the cases SP1 to SP5, and a review of the metal-only ECO of release 1.4
+the cases M1 to M3. Each row gives the failing case as it was
 shown, the fix in the plan (the specification, Cacoxenite-LDC plan), and the
 test or run that covers it. Bench runs are named by their ``+test`` value.
 
@@ -250,3 +251,41 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
      - The distance is measured within the register's own region, on a grid
        that crosses rows only and no macro or keep-out.
      - The floorplan check's spare_distance item for each kind of spare.
+   * - M1
+     - Power grid layers kept by the ECO's frozen check, but the top's grid
+       has Metal1 rails, and every spare input reaches its tie on Metal1, so
+       taking the first spare input off its tie changes Metal1 and the check
+       fails. Only the changed nets to be rerouted, while the stock
+       incremental route moves neighbours and clock trunks (release 1.2:
+       1,659 nets rerouted for 983 touched).
+     - high
+     - The ECO keeps TopMetal2 and every layer that its estimate shows
+       unneeded (Metal5, TopMetal1 and their vias), and routes the changed
+       nets with every other net held as special wiring, splicing their
+       routes back. Held nets that a violation sits beside are released for
+       one more route and named in the record.
+     - The ECO's frozen check (base layers, kept layers, pins, outline) and
+       its goals of no cell added, removed, moved or resized and at most 50
+       nets rerouted.
+   * - M2
+     - The assertion fix and the random-start power-up never meet in one
+       simulation: the partition's gate-level runs compile the top's locked
+       RTL around the partition netlist, so with the patched bench they run
+       the unpatched assertions, and with the old bench they keep
+       ``test_mode`` high. The decoder's SOURCE_ERROR-after-pulse assertion
+       has the same first-edge form.
+     - high
+     - The RTL patch moves all three first-edge assertions one edge late, the
+       ECO's bench returns to the random-start power-up, and the partition
+       keeps release 1.3's bench and power-up until the next RTL revision.
+     - The ECO top's bench on RTL and netlist from random starts, and the
+       README's open item for the partition.
+   * - M3
+     - The outcome of a W1C of SOURCE_ERROR in the cycle in which IRQ_EN is
+       written was asked for, but the decoder writes one register a cycle,
+       so the two are at least a cycle apart and the case cannot occur.
+     - medium
+     - The cases are an IRQ_EN write in the cycle of a set and in the cycle
+       after, a W1C followed by an IRQ_EN write in the next cycle, and a set
+       and a clear in one cycle (interface, Registers).
+     - Directed runs of the ECO's bench.

@@ -769,6 +769,23 @@ enable driven, its gate outputs open and its flop output open or on its
 chain, and the top's diodes open. A copy of the final layout in which one
 spare buffer is taken as a repair would take it must fail that check.
 
+First use, from release 1.4. The interrupt enable of the source errors
+(interface, Registers) is made in the top's metal layers with 20 spares of
+the configuration decoder's modules 01 to 03 and module 00, which stands
+next to them at the configuration front end. Each camera's IRQ_EN bit 3 is a
+spare flop of those modules (``core_clk``, the decoder's core reset) with a
+spare MUX2 that holds it or loads write data bit 3 under the IRQ_EN write
+select that bits 0 to 2 already use. SOURCE_ERROR leaves each camera's error
+term where its flop enters the OR4 of the error bits: that input goes to a
+spare tie. The four terms of SOURCE_ERROR and bit 3 join the interrupt
+register's input, and the four terms of bit 3 and each camera's IRQ_EN read
+select join bit 3 of the camera read data ahead of the choice between
+camera and global registers, each as a chain of one A21OI and two NAND2 for
+each pair of cameras. The modules hold 3 A21OI between them, so module 00's
+gates are the reserve that the fourth needs. The interrupt keeps its register
+and its crossing to ``cfg_clk``. The new routes run on Metal1 to Metal4, and
+every other net keeps its wiring (ECO record, Estimate).
+
 Power
 -----
 

@@ -134,5 +134,20 @@ eco-equivalence: $(ECO)/stamps/fill
 	  --workdir $(ECO)/equivalence --clocks $(ldc_top_CLOCKS) \
 	  --remove-ports $(ldc_top_SCAN_OUTPUTS) --constants $(ldc_top_TEST_CONSTANTS)
 
+# Picture of the ECO's region for its run record: the used spares, the cells
+# on the changed nets and those nets' routes
+$(ECO)/eco_region.png: $(ECO)/stamps/fill flow/ldc_top_eco/picture.tcl
+	env TECH_SETUP=$(abspath $(TOP_TECH)) BLOCK_DIR=$(abspath flow/ldc_top) \
+	  PICTURE_DEF=$(abspath $(ECO)/final/ldc_top.def) PICTURE_USED=$(abspath $(ECO)/used_spares.json) \
+	  PICTURE_NETS=$(abspath $(ECO)/9_route.nets) PICTURE_OUT=$(abspath $@) PICTURE_BYTES=100000 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/ldc_top_eco/picture.tcl > $(ECO)/logs/picture.log 2>&1 \
+	  || { tail -5 $(ECO)/logs/picture.log; exit 1; }
+	@grep -h '^FLOW ' $(ECO)/logs/picture.log
+
+.PHONY: eco-picture
+eco-picture: $(ECO)/eco_region.png
+pictures:: $(ECO)/eco_region.png
+	cp $< runs/eco-irq-enable.png
+
 # Bench, model and case patches of the ECO
 -include eco/bench.mk
