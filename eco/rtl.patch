@@ -66,24 +66,28 @@ diff -Nru a/rtl/ldc_cfg_dec.v b/rtl/ldc_cfg_dec.v
              // SOURCE_ERROR is set on the edge after its pulse, a clear in the
 -            // same cycle notwithstanding
 -            assert property (@(posedge clk) disable iff (!rst_n) $past(source_error_set[c]) |-> source_error);
-+            // same cycle notwithstanding. The check starts one edge late, since
-+            // from a random start the reset stage may clear at the first edge.
-+            assert property (@(posedge clk) disable iff (!rst_n)
-+                1'b1 ##1 (~$past(source_error_set[c]) | source_error));
++            // same cycle notwithstanding. The first check falls on the second
++            // edge, since from a random start the reset stage may clear only
++            // at the first.
++            assert property (@(posedge clk) disable iff (!rst_n) source_error_set[c] |=> source_error);
          end
      endgenerate
  
 diff -Nru a/rtl/ldc_retbuf.v b/rtl/ldc_retbuf.v
 --- a/rtl/ldc_retbuf.v
 +++ b/rtl/ldc_retbuf.v
-@@ -287,8 +287,8 @@
+@@ -285,10 +285,11 @@
+     assert property (@(posedge clk) disable iff (!rst_n) 1'b1 ##1 (~pair_hold | pair_valid));
+     assert property (@(posedge clk) disable iff (!rst_n) 1'b1 ##1 (~(arrive & spare_valid)));
  
-     // An error beat's SOURCE_ERROR pulse and its count fall on one edge
+-    // An error beat's SOURCE_ERROR pulse and its count fall on one edge
++    // An error beat's SOURCE_ERROR pulse and its count fall on one edge. The
++    // first checks fall on the second edge, as above.
      assert property (@(posedge clk) disable iff (!rst_n)
 -        $past(|source_error) |-> (axi_errors == $past(axi_errors) + 16'd1) || (&$past(axi_errors)));
-+        1'b1 ##1 (~$past(|source_error) | (axi_errors == $past(axi_errors) + 16'd1) | (&$past(axi_errors))));
++        (|source_error) |=> (axi_errors == $past(axi_errors) + 16'd1) || (&$past(axi_errors)));
      assert property (@(posedge clk) disable iff (!rst_n)
 -        !$past(|source_error) |-> (axi_errors == $past(axi_errors)));
-+        1'b1 ##1 ($past(|source_error) | (axi_errors == $past(axi_errors))));
++        (~|source_error) |=> (axi_errors == $past(axi_errors)));
  
  endmodule
