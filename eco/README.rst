@@ -26,11 +26,20 @@ Patches
        alone, and the error enable covers STATUS bits 8 to 12. The decoder's
        SOURCE_ERROR assertion and the return buffer's two source-error
        assertions start one edge late, as the older assertions do.
-   * - ``bench.patch``, ``model.patch``
-     - the testbench's new directed cases, the runs whose interrupt
-       expectations change, the random-start power-up with ``test_mode`` low,
-       and the reference model with the new rule (``bench.mk`` holds their
-       targets)
+   * - ``bench.patch``
+     - the testbench's interrupt cases (``+test=irq_source``, which also runs
+       at the end of the errors run, since sign-off takes at most 12 runs),
+       the errors run's interrupt expectations under the new rule, the
+       random-start power-up with ``test_mode`` low, and hand-made mutants of
+       the interrupt enable (``tb/irq_mutants.py``). The reference model and
+       its cases carry no interrupt expectation and do not change.
+
+``bench.mk`` holds the bench's targets: ``eco-bench`` runs every run of the
+ECO's bench and the interrupt cases alone, ``eco-bench-check`` shows the
+interrupt cases passing on the patched RTL and failing on release 1.3's,
+and release 1.3's bench failing on the patched RTL only in its errors run,
+and ``eco-mutants`` runs the interrupt cases on each hand-made mutant, each of
+which they must catch.
 
 ``eco/design.json`` names the patched copy for the ECO's sign-off
 configuration, ``signoff/ldc_top_eco.toml``.
