@@ -134,6 +134,17 @@ eco-equivalence: $(ECO)/stamps/fill
 	  --workdir $(ECO)/equivalence --clocks $(ldc_top_CLOCKS) \
 	  --remove-ports $(ldc_top_SCAN_OUTPUTS) --constants $(ldc_top_TEST_CONSTANTS)
 
+# Setup and hold of the ECO's endpoints, one corner a session, on that
+# corner's extraction and the flow's constraints
+.PHONY: eco-endpoints
+eco-endpoints: $(ECO)/stamps/rcx
+	@for corner in slow fast; do \
+	  env $(ECO_LAYOUT_ENV) FLOW_CORNER=$$corner ECO_SPEF=$(abspath $(ECO)/rcx/ldc_top.$$corner.spef) \
+	    $(LAYOUT) flow/ldc_top_eco/endpoints.tcl \
+	    > $(ECO)/logs/endpoints.$$corner.log 2>&1 || { tail -5 $(ECO)/logs/endpoints.$$corner.log; exit 1; }; \
+	  grep -h '^FLOW eco endpoint' $(ECO)/logs/endpoints.$$corner.log; \
+	done
+
 # Picture of the ECO's region for its run record: the used spares, the cells
 # on the changed nets and those nets' routes
 $(ECO)/eco_region.png: $(ECO)/stamps/fill flow/ldc_top_eco/picture.tcl

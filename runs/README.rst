@@ -255,3 +255,30 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `partition supply current, 1.2 against 1.3 <partition-current.rst>`_
+     - ldc_cam
+     - own em-check and sign-off reports, no rebuild
+     - 19.1% default activity, 7.2% workload (1.2: 12.9%, 5.9%)
+     -
+     -
+     -
+     -
+     - 1379.52 x 986.58 um
+   * - `interrupt enable ECO, first route <eco-irq-enable.rst>`_
+     - ldc_top (ECO)
+     - detailed route of the 46 changed nets, others held
+     -
+     -
+     -
+     -
+     - 1 (Metal2 spacing beside net5719)
+     - 2819.52 x 2328.48 um
+   * - `interrupt enable ECO, net5719 released <eco-irq-enable.rst>`_
+     - ldc_top (ECO)
+     - sign-off without the bench (trial)
+     - +0.294
+     - 0
+     - +0.097
+     -
+     - 0
+     - 2819.52 x 2328.48 um

@@ -62,6 +62,10 @@ proc eco::connect {inst_name pin_name net_name} {
   incr connections
 }
 
+# The endpoints serve the timing report of the ECO (endpoints.tcl)
+proc eco::endpoint {pin} {
+}
+
 proc eco::changed {name} {
   variable changed
   lappend changed [eco::net $name]

@@ -565,6 +565,11 @@ def main():
             out.write(f"eco::connect {{{inst}}} {pin} {{{net}}}\n")
         for net in nets:
             out.write(f"eco::changed {{{net}}}\n")
+        for join in report["joins"]:
+            for point in join["endpoints"]:
+                out.write(f"eco::endpoint {{{point}}}\n")
+        for register in report["new_registers"].values():
+            out.write(f"eco::endpoint {{{register['flop']}/D}}\n")
     used = {}
     for inst in sorted(taken):
         used[inst] = {p: n for p, n in sorted(edited.conns[inst].items()) if p not in ("VDD", "VSS")}
