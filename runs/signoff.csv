@@ -45,13 +45,13 @@ ldc_top_eco,bench_rready_low_cycles,8
 ldc_top_eco,cell_area_um2,364945
 ldc_top_eco,core_area_um2,3.63938e+06
 ldc_top_eco,die_area_um2,6.5652e+06
-ldc_top_eco,excepted_endpoints,1876
+ldc_top_eco,excepted_endpoints,1892
 ldc_top_eco,exceptions,14
-ldc_top_eco,hold_slack_ns,0.123381
+ldc_top_eco,hold_slack_ns,0.097104
 ldc_top_eco,max_delays_ns,46.45
 ldc_top_eco,period_ns,6.45
 ldc_top_eco,power_mw,238.049
-ldc_top_eco,setup_slack_ns,0.279142
+ldc_top_eco,setup_slack_ns,0.293825
 ldc_top_eco,synth_cells,14750
-ldc_top_eco,timed_endpoints,16640
+ldc_top_eco,timed_endpoints,16736
 ldc_top_eco,wire_length_um,2.14321e+06
