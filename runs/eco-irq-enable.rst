@@ -87,3 +87,75 @@ expect Metal2 to Metal4 to take. So the new routes use Metal1 to Metal4,
 and Metal5, TopMetal1 and TopMetal2 with their vias (Via4, TopVia1, TopVia2)
 are kept. Every other net is held as it is, so the nets rerouted are the 46
 above.
+
+What the ECO used
+-----------------
+
+``make eco`` on the release 1.3 build at 8 threads made 66 connections: the
+20 spares as estimated, the four OR4 inputs moved to ``spare_02_tie_2``, and
+the 16 new nets. The script picked the nets that the estimate describes
+(``flow/ldc_top_eco/spare_map.py``, ``make eco-map``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - spares
+     - nets it reads
+   * - IRQ_EN bit 3, cameras 0 to 3
+     - flops ``spare_02_sdfrbpq_1_0``, ``spare_02_sdfrbpq_1_1``,
+       ``spare_01_sdfrbpq_1_0``, ``spare_03_sdfrbpq_1_0``, each with the
+       MUX2 of its module
+     - write selects ``_10392_``, ``_10477_``, ``_10542_`` (inverted, so the
+       flop's output goes to A1) and ``_10606_``; write data bit 3 on
+       ``net2638`` and ``net2637``, two buffered copies with no Metal5 wire,
+       each at 8 loads at most
+   * - SOURCE_ERROR out of the error interrupt
+     - ``spare_02_tie_2``
+     - the D inputs of ``_23155_``, ``_23157_``, ``_23160_``, ``_23162_``
+   * - interrupt join at ``_11808_`` (``u_cfg_dec.irq`` D)
+     - ``spare_03_a21oi_1_0``, ``spare_01_nand2_1_1``,
+       ``spare_03_nand2_1_0``, ``spare_00_a21oi_1_0``,
+       ``spare_00_nand2_1_0``, ``spare_00_nand2_1_1``
+     - the four SOURCE_ERROR flops and the new flops
+   * - read-back join at ``_09630_`` (camera read data bit 3)
+     - ``spare_02_a21oi_1_0``, ``spare_02_nand2_1_0``,
+       ``spare_02_nand2_1_1``, ``spare_01_a21oi_1_0``,
+       ``spare_03_nand2_1_1``, ``spare_01_nand2_1_0``
+     - read selects ``_09564_``, ``_09561_``, ``_09562_``, ``_09565_`` and
+       the new flops
+
+The chains cross between modules because each module has one A21OI: the
+script tried both orders of the two joins and kept the one with the shorter
+wire (5.2 mm, Manhattan, cell to cell). The first mapping put three write-data
+loads on ``net2638``, which sign-off's electrical check failed at 9 loads
+against the Liberty limit of 8; the mapping now keeps every net at 8.
+
+Against the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - used
+   * - spares
+     - 4 flops, 4 MUX2, 8 NAND2, 4 A21OI
+     - the same
+   * - modules
+     - 01 to 03, module 00 as the reserve
+     - 01: 5, 02: 7, 03: 5, 00: 3 (one A21OI, two NAND2)
+   * - nets rerouted
+     - 46
+     - 47: the 46 and ``net5719``
+   * - layers with new wires
+     - Metal1 to Metal4
+     - Metal1 to Metal4 (Metal5 wire length 449,765.82 um before and after)
+
+The route stage held every other net. Its first round left one Metal2
+spacing violation at (566.3, 2096.0) um between ``net5719``, a held net
+beside module 03, and ``spare_02_sdfrbpq_1_0_scan_Q``, which the router could
+not clear in 26 rounds with ``net5719`` fixed. The stage released
+``net5719`` and routed again; the second round was clean. No other net
+changed: the final DEF differs from release 1.3's in the NETS entries of those
+47 nets alone, and its components, special nets, pins and vias are the same.
