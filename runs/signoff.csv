@@ -42,7 +42,7 @@ ldc_top_eco,bench_lane_rate_latency100_permille,610
 ldc_top_eco,bench_lane_rate_permille,607
 ldc_top_eco,bench_r_util_permille,927
 ldc_top_eco,bench_rready_low_cycles,8
-ldc_top_eco,cell_area_um2,364945
+ldc_top_eco,cell_area_um2,371538
 ldc_top_eco,core_area_um2,3.63938e+06
 ldc_top_eco,die_area_um2,6.5652e+06
 ldc_top_eco,excepted_endpoints,1892
@@ -50,8 +50,8 @@ ldc_top_eco,exceptions,14
 ldc_top_eco,hold_slack_ns,0.097104
 ldc_top_eco,max_delays_ns,46.45
 ldc_top_eco,period_ns,6.45
-ldc_top_eco,power_mw,238.049
+ldc_top_eco,power_mw,241.494
 ldc_top_eco,setup_slack_ns,0.293825
-ldc_top_eco,synth_cells,14750
+ldc_top_eco,synth_cells,14785
 ldc_top_eco,timed_endpoints,16736
-ldc_top_eco,wire_length_um,2.14321e+06
+ldc_top_eco,wire_length_um,2.12962e+06
