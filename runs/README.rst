@@ -282,3 +282,21 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `release 1.4 <release-1.4.rst>`_
+     - ldc_cam
+     - sign-off and release, PASS
+     - +0.276
+     - 0
+     - +0.092
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.4 <release-1.4.rst>`_
+     - ldc_top (ECO)
+     - sign-off and release, PASS
+     - +0.294
+     - 0
+     - +0.097
+     -
+     - 0
+     - 2819.52 x 2328.48 um
