@@ -341,6 +341,18 @@ output hold. The figures set by another check than setup or hold are:
 
 .. End of the generated figures.
 
+The ECO's top lost 0.003 ns of setup at slow on its worst path, the pixel
+port path ``pix0_ready`` into the first output slice, because the four used
+spare flops now count among the registers whose mean clock arrival times the
+ports (2.1759 to 2.1790 ns at slow). Flat timing of the chip at the RC
+corners gave setup +0.107 / +0.822 / +1.227 ns at slow, typical and fast
+(release 1.3: +0.108 / +0.816 / +1.226 ns), hold +0.076 ns at fast inside a
+partition and +0.112 ns on port paths, as before. Sign-off's DRC (with the
+extra rules in the whole run) and the router found 0 violations, LVS passed
+11 of 11 items, sign-off's antenna check passed, and the stricter antenna
+deck found no marker in the ECO's GDS. The own checks and the hand-off
+passed on the ECO's layout (run record, Release 1.4).
+
 Bench
 -----
 
