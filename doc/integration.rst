@@ -17,6 +17,15 @@ stamp, so a second call rebuilds and copies nothing unless an input changed.
 in ``build/handoff`` is committed. Both levels are signed off (see the
 README).
 
+From release 1.4 the top is the metal-only ECO of the release 1.3 top
+(``eco/README.rst``). ``make signoff`` writes its hand-off with
+``TOP_LAYOUT=build/ldc_top_eco``, so that the ``ldc_top`` folder holds the
+ECO's views beside the partition's; run ``make handoff
+TOP_LAYOUT=build/ldc_top_eco`` to write them alone, since a plain ``make
+handoff`` writes the release 1.3 top's. The ECO keeps the top's ports, pin
+shapes, outline and cells, so its LEF differs from release 1.3's only in the
+order of its pins and in the obstructions where the new routes run.
+
 In the table BLOCK stands for ``ldc_cam`` or ``ldc_top``. The target is the
 one that writes the view into the level's build folder, from where
 ``make handoff`` copies it. Slow is the kit's 1.08 V and 125 C, typical
