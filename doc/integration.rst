@@ -18,7 +18,7 @@ in ``build/handoff`` is committed. Both levels are signed off (see the
 README).
 
 From release 1.4 the top is the metal-only ECO of the release 1.3 top
-(``eco/README.rst``). ``make signoff`` writes its hand-off with
+(README, Release 1.4). ``make signoff`` writes its hand-off with
 ``TOP_LAYOUT=build/ldc_top_eco``, so that the ``ldc_top`` folder holds the
 ECO's views beside the partition's; run ``make handoff
 TOP_LAYOUT=build/ldc_top_eco`` to write them alone, since a plain ``make

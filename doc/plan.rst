@@ -784,7 +784,8 @@ camera and global registers, each as a chain of one A21OI and two NAND2 for
 each pair of cameras. The modules hold 3 A21OI between them, so module 00's
 gates are the reserve that the fourth needs. The interrupt keeps its register
 and its crossing to ``cfg_clk``. The new routes run on Metal1 to Metal4, and
-every other net keeps its wiring (ECO record, Estimate).
+every other net keeps its wiring (run record Interrupt enable ECO on the
+routed top, Estimate).
 
 Power
 -----
