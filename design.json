@@ -60,18 +60,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=stalls",
-   "+test=cfa_tiles",
-   "+test=conflict",
-   "+test=roll_oversize",
-   "+test=edge",
-   "+test=mesh_credit",
-   "+test=errors",
-   "+test=reset_core",
-   "+test=reset_cfg",
-   "+test=reset_both",
-   "+test=latency"
+   "+test=workload +cases=tests/cases",
+   "+test=stalls +cases=tests/cases",
+   "+test=cfa_tiles +cases=tests/cases",
+   "+test=conflict +cases=tests/cases",
+   "+test=roll_oversize +cases=tests/cases",
+   "+test=edge +cases=tests/cases",
+   "+test=mesh_credit +cases=tests/cases",
+   "+test=errors +cases=tests/cases",
+   "+test=reset_core +cases=tests/cases",
+   "+test=reset_cfg +cases=tests/cases",
+   "+test=reset_both +cases=tests/cases",
+   "+test=latency +cases=tests/cases"
   ],
   "timescale": "1ns/1ps"
  },

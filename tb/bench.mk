@@ -10,7 +10,7 @@ BENCH_CELLS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilo
 bench-edges:
 	@mkdir -p $(BENCH_BUILD)
 	@THREADS=$(THREADS) $(SIMULATE) $(abspath $(BENCH_BUILD))/work ldc_top_tb $(BENCH_SEED) -DFUNCTIONAL \
-	  $(BENCH_RTL) tb/sram_models.sv $(BENCH_CELLS) tb/ldc_top_tb.sv +test=edges > $(BENCH_BUILD)/edges.log 2>&1; \
+	  $(BENCH_RTL) tb/sram_models.sv $(BENCH_CELLS) tb/ldc_top_tb.sv +test=edges +cases=tests/cases > $(BENCH_BUILD)/edges.log 2>&1; \
 	status=$$?; \
 	grep -E '^FAILED|\] camera [0-9]' $(BENCH_BUILD)/edges.log | head -n 12; \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/edges.log | tail -n 1); \
