@@ -300,4 +300,3 @@ ci:
 -include scripts/checks/liberty.mk
 -include flow/handoff.mk
 -include tb/bench.mk
--include eco/eco.mk

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: model, sign-off function checks, the full-size flow of
-# both levels with its checks, and the metal-only ECO of the top through
-# detailed routing with its equivalence. Every step runs; the run fails if
-# any step failed. The layouts are built at the release run's thread count, so that
+# Landing checks: model, sign-off function checks, and the full-size flow of
+# both levels with its checks. Every step runs; the run fails if any step
+# failed. The layouts are built at the release run's thread count, so that
 # they are the release's.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -45,14 +44,6 @@ step bench-edges make THREADS="$THREADS" bench-edges
 signoff_step signoff-ldc_cam signoff/ldc_cam.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ldc_cam
 signoff_step signoff-ldc_top signoff/ldc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ldc_top
 
-# The ECO's patched sources. Its bench and mutants need no layout, so they run
-# beside the layout steps and are collected at the end.
-step eco-src make THREADS="$THREADS" eco-src
-eco_checks_start=$SECONDS
-signoff run signoff/ldc_top_eco.toml --only lock,design,bench,mutants --out build/signoff/ci_ldc_top_eco \
-    >"$LOGS/ldc_top_eco-function.log" 2>&1 &
-eco_checks_pid=$!
-
 # Partition at full size, then the top on its views
 step ldc_cam-route make THREADS="$THREADS" ldc_cam-route
 step ldc_cam-views make THREADS="$THREADS" ldc_cam-views ldc_cam-gds
@@ -68,20 +59,6 @@ step ldc_top-check-floorplan make THREADS="$THREADS" ldc_top-check-floorplan
 step ldc_top-early make THREADS="$THREADS" ldc_top-early
 step ldc_top-equivalence make THREADS="$THREADS" ldc_top-equivalence
 step ldc_top-check-spares make THREADS="$THREADS" ldc_top-check-spares ldc_top-check-spares-fault
-
-# The ECO maps its change onto the release top's spares and routes it on the
-# top's 10_fill, a stage past ldc_top-route
-step eco-route make THREADS="$THREADS" eco-route
-step eco-equivalence make THREADS="$THREADS" eco-equivalence
-
-collect_eco_checks() {
-    wait "$eco_checks_pid"
-    local result=$?
-    cat "$LOGS/ldc_top_eco-function.log"
-    echo "signoff-ldc_top_eco: $((SECONDS - eco_checks_start)) s from its start"
-    return $result
-}
-step signoff-ldc_top_eco collect_eco_checks
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.4: both levels and the metal-only ECO of the top
-# rebuilt to GDS, the sign-off command on the partition and then the ECO's
-# top, and the project's own checks on the ECO's layout. Every step runs; the
-# run fails if any step failed or a level is not signed off.
+# Sign-off of both levels: rebuilt to GDS, the sign-off command on the
+# partition and then the top, and the project's own checks. Every step runs;
+# the run fails if any step failed or a level is not signed off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,10 +13,6 @@ mkdir -p "$LOGS"
 passed=0
 failed=0
 failures=()
-
-# The own checks, the hand-off, the tables and the pictures judge the ECO's
-# top layout
-eco_layout=(TOP_LAYOUT=build/ldc_top_eco)
 
 step() {
     local name=$1
@@ -51,42 +46,38 @@ release() {
     grep -q '^SIGNOFF PASS ' "$LOGS/release-$name.log"
 }
 
-# Layout of both levels to GDS, the ECO on the routed top, and the pictures
+# Layout of both levels to GDS, and the pictures
 step build-ldc_cam make THREADS="$THREADS" ldc_cam
 step build-ldc_top make THREADS="$THREADS" ldc_top ldc_top-gds
-step build-ldc_top_eco make THREADS="$THREADS" eco
-step pictures make THREADS="$THREADS" "${eco_layout[@]}" pictures
+step pictures make THREADS="$THREADS" pictures
 
 # The stricter antenna check takes about a quarter of an hour on the top, so
 # it runs beside the sign-off runs, a thread a level, and is collected later
 antenna_start=$SECONDS
-make THREADS="$THREADS" "${eco_layout[@]}" ANTENNA_THREADS=1 -j 2 ldc_cam-antenna-check ldc_top-antenna-check \
+make THREADS="$THREADS" ANTENNA_THREADS=1 -j 2 ldc_cam-antenna-check ldc_top-antenna-check \
     >"$LOGS/antenna.log" 2>&1 &
 antenna_pid=$!
 
-# The sign-off command, one level at a time. The release 1.3 top is only the
-# ECO's start, and the ECO's top is signed off in its place.
+# The sign-off command, one level at a time
 step signoff-ldc_cam level ldc_cam
-step signoff-ldc_top_eco level ldc_top_eco
+step signoff-ldc_top level ldc_top
 
 # Own checks
-step flat-timing make THREADS="$THREADS" "${eco_layout[@]}" flat-timing
-step liberty-check make THREADS="$THREADS" "${eco_layout[@]}" liberty-check
-step rc-agreement make THREADS="$THREADS" "${eco_layout[@]}" rc-agreement
+step flat-timing make THREADS="$THREADS" flat-timing
+step liberty-check make THREADS="$THREADS" liberty-check
+step rc-agreement make THREADS="$THREADS" rc-agreement
 step bench-edges make THREADS="$THREADS" bench-edges
-step eco-bench-check make THREADS="$THREADS" eco-bench-check
-step eco-mutants make THREADS="$THREADS" eco-mutants
-step rc-correlation make THREADS="$THREADS" "${eco_layout[@]}" rc-correlation
-step margin-check make THREADS="$THREADS" "${eco_layout[@]}" margin-check
-step em-check make THREADS="$THREADS" "${eco_layout[@]}" em-check
+step rc-correlation make THREADS="$THREADS" rc-correlation
+step margin-check make THREADS="$THREADS" margin-check
+step em-check make THREADS="$THREADS" em-check
 step ldc_cam-scan-sim make THREADS="$THREADS" ldc_cam-scan-sim
-step ldc_top-scan-sim make THREADS="$THREADS" "${eco_layout[@]}" ldc_top-scan-sim
-step xcheck make THREADS="$THREADS" "${eco_layout[@]}" xcheck
+step ldc_top-scan-sim make THREADS="$THREADS" ldc_top-scan-sim
+step xcheck make THREADS="$THREADS" xcheck
 step ldc_cam-check-floorplan make THREADS="$THREADS" ldc_cam-check-floorplan
-step ldc_top-check-floorplan make THREADS="$THREADS" "${eco_layout[@]}" ldc_top-check-floorplan
-step ldc_top-check-tm2 make THREADS="$THREADS" "${eco_layout[@]}" ldc_top-check-tm2
+step ldc_top-check-floorplan make THREADS="$THREADS" ldc_top-check-floorplan
+step ldc_top-check-tm2 make THREADS="$THREADS" ldc_top-check-tm2
 step ldc_cam-check-spares make THREADS="$THREADS" ldc_cam-check-spares ldc_cam-check-spares-fault
-step ldc_top-check-spares make THREADS="$THREADS" "${eco_layout[@]}" ldc_top-check-spares ldc_top-check-spares-fault
+step ldc_top-check-spares make THREADS="$THREADS" ldc_top-check-spares ldc_top-check-spares-fault
 
 collect_antennas() {
     wait "$antenna_pid"
@@ -99,23 +90,23 @@ step antenna-check collect_antennas
 
 # Hand-off views of both levels, read back, and the
 # generated tables in doc/ named after the commit
-step handoff make THREADS="$THREADS" "${eco_layout[@]}" handoff
-step handoff-check make THREADS="$THREADS" "${eco_layout[@]}" handoff-check
-step doc-tables make THREADS="$THREADS" "${eco_layout[@]}" doc-tables RUN="$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+step handoff make THREADS="$THREADS" handoff
+step handoff-check make THREADS="$THREADS" handoff-check
+step doc-tables make THREADS="$THREADS" doc-tables RUN="$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 
 # Release runs, with RELEASE=1
 if [ "$RELEASE" = 1 ]; then
     step release-ldc_cam release ldc_cam
-    step release-ldc_top_eco release ldc_top_eco
+    step release-ldc_top release ldc_top
 fi
 
 # Verdicts and the first lines of each result, for the run record
 {
-    for name in ldc_cam ldc_top_eco; do
+    for name in ldc_cam ldc_top; do
         grep -E '^(PASS|FAIL|OPEN|SIGNOFF) ' "$LOGS/signoff-$name.log" || echo "signoff-$name: no verdict"
     done
     if [ "$RELEASE" = 1 ]; then
-        for name in ldc_cam ldc_top_eco; do
+        for name in ldc_cam ldc_top; do
             grep -E '^SIGNOFF ' "$LOGS/release-$name.log" | sed 's/^/release: /' || echo "release-$name: no verdict"
         done
     fi
