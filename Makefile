@@ -256,6 +256,7 @@ $(BUILD)/ldc_cam/stamps/spares: flow/lib/spares.tcl
 $(eval $(call layout_stage,ldc_cam,stitch,5_stitch,spares,flow/lib/scan_stitch.tcl,))
 $(eval $(call layout_stage,ldc_cam,place,6_place,stitch,flow/lib/place.tcl,))
 $(eval $(call layout_stage,ldc_cam,cts,7_cts,place,flow/lib/cts.tcl,clock.tcl eco.tcl))
+$(BUILD)/ldc_cam/stamps/cts: flow/lib/sram_clock.tcl
 $(eval $(call layout_stage,ldc_cam,grt,8_grt,cts,flow/lib/grt.tcl,))
 $(eval $(call layout_stage,ldc_cam,route,9_route,grt,flow/lib/route.tcl,))
 $(eval $(call layout_stage,ldc_cam,fill,10_fill,route,flow/lib/fill.tcl,))

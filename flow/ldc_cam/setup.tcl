@@ -105,5 +105,13 @@ set block(cts_cluster_size) 8
 set block(cts_cluster_diameter) 60
 set block(cts_max_skew) 0.15
 
+# SRAM clocks ahead of the registers that capture their read data, at the
+# slow corner, from the read and address budgets (plan, Timing budget)
+set block(sram_clock_advance) 0.20
+set block(sram_clock_buffer) sg13g2_buf_4
+set block(sram_clock_buffer_delay) 0.20
+set block(sram_clock_wire_delay) 0.0001
+set block(sram_clock_reach) 500.0
+
 # Margins in ns, on top of the kit's where larger
 set block(hold_margin) 0.10

@@ -87,6 +87,7 @@ $(BUILD)/ldc_top/stamps/spares: flow/lib/spares.tcl
 $(eval $(call layout_stage,ldc_top,stitch,5_stitch,spares,flow/lib/scan_stitch.tcl,))
 $(eval $(call layout_stage,ldc_top,place,6_place,stitch,flow/ldc_top/place.tcl,figures.tcl))
 $(eval $(call layout_stage,ldc_top,cts,7_cts,place,flow/lib/cts.tcl,clock.tcl eco.tcl figures.tcl))
+$(BUILD)/ldc_top/stamps/cts: flow/lib/sram_clock.tcl
 $(eval $(call layout_stage,ldc_top,grt,8_grt,cts,flow/ldc_top/grt.tcl,antenna.tcl figures.tcl))
 $(eval $(call layout_stage,ldc_top,route,9_route,grt,flow/lib/route.tcl,))
 $(eval $(call layout_stage,ldc_top,fill,10_fill,route,flow/lib/fill.tcl,))
