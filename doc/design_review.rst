@@ -6,8 +6,9 @@ had no part in writing it, each working concrete cases through one class of
 fault: ordinary operation, limits and errors, and budgets. A second review
 later added the cases S1 to S4, a review of the source-error ECO of release
 1.2 the cases E1 to E4, a review of the spare-cell revision of release
-1.3 the cases SP1 to SP5, and a review of the metal-only ECO of release 1.4
-the cases M1 to M3. Each row gives the failing case as it was
+1.3 the cases SP1 to SP5, a review of the metal-only ECO of release 1.4
+the cases M1 to M3, and a review of the power recovery of release 1.5 the
+cases P1 to P5. Each row gives the failing case as it was
 shown, the fix in the plan (the specification, Cacoxenite-LDC plan), and the
 test or run that covers it. Bench runs are named by their ``+test`` value.
 
@@ -289,3 +290,63 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
        after, a W1C followed by an IRQ_EN write in the next cycle, and a set
        and a clear in one cycle (interface, Registers).
      - Directed runs of the ECO's bench.
+   * - P1
+     - The top catches 26 of 30 of sign-off's drawn mutants, exactly the bar.
+       A new enable whose stuck value changes only power (a stuck-open gate on
+       a valid-qualified datapath group) is a mutant that the locked bench
+       cannot catch, and sign-off replaces it only where its proof finishes,
+       which at the top it did not for an idle return-buffer select. One more
+       survivor fails the release with no test that can be added.
+     - high
+     - The mutant check runs on the first gated RTL at both levels before the
+       clock tree work. A new enable condition at the top stays only where the
+       check keeps its bar, and no change of the draw removes a survivor.
+     - Sign-off's mutants check at both levels on the first gated RTL and in
+       the release run.
+   * - P2
+     - The SRAMs are already selected only on a granted read or a fill write
+       (53% of the workload's cycles for a bank, 70% for the return buffer),
+       so gating them saves nothing, and a bank's 3.1 mW is its read energy.
+       A gated flop also keeps its D-pin power (2.33 uW for a fill FIFO entry
+       at 0.7% clock duty against 7.65 uW clocked every cycle).
+     - medium
+     - The SRAMs are left as they are. Each group's saving is estimated as its
+       clock power times the share of cycles in which it does not load, less
+       its D-pin power at its source's toggle rate.
+     - The baseline table and each change's estimate against its measured
+       saving in the power recovery record.
+   * - P3
+     - The buffer count pointed at the wrong place: 845 buffers below the
+       existing gates draw 0.79 mW with 2.75 sinks a leaf, while the ungated
+       tree's 762 buffers draw 6.86 mW. New gated nets add leaves, so the
+       count rises while power falls.
+     - medium
+     - The tree is budgeted by branch in mW, gated and ungated, the cluster
+       settings follow the spread of the gated flops, and the buffer count is
+       reported but is not a goal.
+     - The tree by branch before and after in the power recovery record.
+   * - P4
+     - The timing budget assumes SRAM clocks 0.3 to 0.5 ns ahead of the
+       registers, but release 1.4 has none: bank 1's clock arrives 42 ps
+       after the capture flop of the partition's worst path. An advance takes
+       its time from the SRAM input paths (A_MEN from the arbiter, +0.638 ns).
+     - medium
+     - The SRAM clock pins leave the clock net before the tree is built and
+       are joined to an upper tap afterwards, with the advance chosen from the
+       read and input budgets. It is the first means to raise hold at the SRAM
+       address pins, which set both levels' fast-corner hold.
+     - Sign-off's setup at slow and hold at fast at both levels, and the SRAM
+       clock arrivals in the power recovery record.
+   * - P5
+     - A rule that enables never come from the arbitration's late logic
+       forbids the largest group, since every stepper enable follows
+       ``c2_free``, and registering it moves the stepper by a cycle, which
+       the cycle-exact runs reject. The output slices' ``out_data`` loads
+       under ``pixN_ready``, which the workload holds high, so its gate saves
+       nothing, and its enable lies on the top's two worst paths.
+     - medium
+     - Enables are judged by slack: each gate's gating check at the slow
+       corner after the tree keeps the flow's stage margin. ``out_data`` keeps
+       its mux, and only ``skid_data`` is gated in the slices.
+     - Sign-off's gating checks at the slow corner and the top's setup at
+       slow.
