@@ -102,7 +102,7 @@ set block(spare_budget) 1.0
 # No repeater distance is given. With 100 um the tree of a development netlist
 # came out 17 levels and 2.4 ns deep, and 6 levels and 1.0 ns without one.
 set block(cts_cluster_size) 8
-set block(cts_cluster_diameter) 60
+set block(cts_cluster_diameter) 200
 set block(cts_max_skew) 0.15
 
 # SRAM clocks ahead of the registers that capture their read data, at the

@@ -148,7 +148,7 @@ set block(spare_budget) 0.9
 
 # Clock tree
 set block(cts_cluster_size) 8
-set block(cts_cluster_diameter) 60
+set block(cts_cluster_diameter) 200
 set block(cts_max_skew) 0.15
 
 # SRAM clocks ahead of the registers that capture their read data, at the
