@@ -11,6 +11,9 @@ RC_MIN_NETS ?= 30
 CHECKS_SDC_DIR ?= constraints
 SIGNOFF_OUT ?= $(BUILD)/signoff
 RC_AGREEMENT_BOUND ?= 0.005
+EM_MIN_ANNOTATED ?= 0.95
+EM_POWER_TOLERANCE ?= 0.05
+EM_FAULT_LINE ?= 1000
 # Sign-off's timing reads the cell Liberty of the stock flow's platform, an
 # older revision of the kit's own, which the flow reads
 SIGNOFF_CELL_LIBS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
@@ -37,9 +40,11 @@ $(1)_CHECK_RCX ?= $$($(1)_LAYOUT)/rcx/$(1).typ.spef
 $(1)_CHECK_RCX_SLOW ?= $$($(1)_LAYOUT)/rcx/$(1).slow.spef
 $(1)_CHECK_LEF ?= $$(shell sed -n 's/^set tech(tech_lef) //p' $$($(1)_CHECK_TECH))
 $(1)_CHECK_ENV := $$($(1)_LAYOUT_ENV) BLOCK_SDC=$$(abspath $(CHECKS_SDC_DIR)/$(1).func.sdc) FLOW_CORNER=slow
+$(1)_EM_ACTIVITY ?= $$($(1)_SIGNOFF_RUN)/activity/activity.tcl
+$(1)_EM_OUT ?= $(CHECKS_OUT)/$(1)
 $(1)_START_ENV := $$($(1)_ENV) BLOCK_SDC=$$(abspath $(CHECKS_SDC_DIR)/$(1).func.sdc) FLOW_CORNER=slow
 
-.PHONY: $(1)-rc-correlation $(1)-rcfit $(1)-margin-check $(1)-em-check $(1)-rc-agreement
+.PHONY: $(1)-rc-correlation $(1)-rcfit $(1)-margin-check $(1)-em-check $(1)-em-check-fault $(1)-rc-agreement
 $(1)-rc-correlation: $$($(1)_LAYOUT)/stamps/rcx
 	@$(PYTHON) scripts/checks/rc_correlation.py --level $(1) --tech $$($(1)_CHECK_TECH) \
 	  --def $$($(1)_CHECK_DEF) --spef $$($(1)_CHECK_RCX) --min-length $(RC_MIN_LENGTH) --min-nets $(RC_MIN_NETS)
@@ -76,25 +81,53 @@ $(1)-rc-agreement: $$($(1)_LAYOUT)/stamps/rcx
 	  --spef $$(abspath $$($(1)_LAYOUT)/rcx/$(1)) --timer "$(OPENROAD_RUN)" --work $(CHECKS_OUT)/$(1)/agreement \
 	  --bound $(RC_AGREEMENT_BOUND) --cell-lib-dir $(SIGNOFF_CELL_LIBS)
 
-# Power, drop and supply currents
-$(CHECKS_OUT)/$(1)/power_grid.log: $$($(1)_LAYOUT)/stamps/rcx scripts/checks/power_grid.tcl
+# Power, drop and supply currents. Each instance's power is taken on the
+# workload's activity from the level's sign-off run, in OpenROAD at the
+# typical corner as sign-off takes it, and the layout tool solves the grid
+# with those powers. A missing activity file still runs the sessions, which
+# then fail on it.
+$$($(1)_EM_OUT)/power_grid.log: $$($(1)_LAYOUT)/stamps/rcx scripts/checks/power_grid.tcl \
+    $$(wildcard $$($(1)_EM_ACTIVITY)) $$(call missing,$$($(1)_EM_ACTIVITY))
 	@mkdir -p $$(@D)
-	@env $$($(1)_CHECK_ENV) CHECK_SPEF=$$(abspath $$($(1)_CHECK_RCX)) CHECK_OUT=$$(abspath $(CHECKS_OUT)/$(1)) \
-	  $$(CHECK_PARTITION_POWER) $(LAYOUT) scripts/checks/power_grid.tcl > $$@.session 2>&1 && mv $$@.session $$@ \
-	  || { tail -3 $$@.session; echo "FAIL  em-check $(1): the power grid session failed, see $$@.session"; exit 1; }
+	@{ env $$($(1)_CHECK_ENV) FLOW_CORNER=typ PNR_HOOKS= CHECK_STEP=power CHECK_DEF=$$(abspath $$($(1)_CHECK_DEF)) \
+	    CHECK_SPEF=$$(abspath $$($(1)_CHECK_RCX)) CHECK_ACTIVITY=$$(abspath $$($(1)_EM_ACTIVITY)) \
+	    CHECK_OUT=$$(abspath $$(@D)) $(OPENROAD_RUN) scripts/checks/power_grid.tcl \
+	  && env $$($(1)_CHECK_ENV) CHECK_STEP=grid CHECK_OUT=$$(abspath $$(@D)) $$(CHECK_PARTITION_POWER) \
+	    $(LAYOUT) scripts/checks/power_grid.tcl; } > $$@.session 2>&1 && mv $$@.session $$@ \
+	  || { grep '^FAIL ' $$@.session || { tail -3 $$@.session; \
+	    echo "FAIL  em-check $(1): the power grid session failed, see $$@.session"; }; exit 1; }
 
-$(1)-em-check: $(CHECKS_OUT)/$(1)/power_grid.log
-	@$(PYTHON) scripts/checks/em_check.py --level $(1) --lef $$($(1)_CHECK_LEF) \
-	  --log $$< --dir $(CHECKS_OUT)/$(1)
+$(1)-em-check: $$($(1)_EM_OUT)/power_grid.log
+	@$(PYTHON) scripts/checks/em_check.py --level $(1) --lef $$($(1)_CHECK_LEF) --log $$< --dir $$($(1)_EM_OUT) \
+	  --signoff-report $$($(1)_SIGNOFF_RUN)/report.json --min-annotated $(EM_MIN_ANNOTATED) \
+	  --power-tolerance $(EM_POWER_TOLERANCE)
+
+# The check on a copy of the activity with one line garbled, which must fail
+# on that line
+$(1)-em-check-fault: $$($(1)_LAYOUT)/stamps/rcx
+	@rm -rf $(CHECKS_OUT)/$(1)/em_fault && mkdir -p $(CHECKS_OUT)/$(1)/em_fault
+	@sed '$(EM_FAULT_LINE)s/{[^ ]* /{garbled /' $$($(1)_EM_ACTIVITY) > $(CHECKS_OUT)/$(1)/em_fault/activity.tcl \
+	  && ! cmp -s $$($(1)_EM_ACTIVITY) $(CHECKS_OUT)/$(1)/em_fault/activity.tcl \
+	  || { echo "FAIL  em-check-fault $(1): line $(EM_FAULT_LINE) of $$($(1)_EM_ACTIVITY) could not be garbled"; exit 1; }
+	@$(MAKE) --no-print-directory -s $(1)-em-check $(1)_EM_ACTIVITY=$(CHECKS_OUT)/$(1)/em_fault/activity.tcl \
+	  $(1)_EM_OUT=$(CHECKS_OUT)/$(1)/em_fault > $(CHECKS_OUT)/$(1)/em_fault/check.log 2>&1; \
+	status=$$$$?; grep -h '^FAIL ' $(CHECKS_OUT)/$(1)/em_fault/check.log; \
+	if [ $$$$status -ne 0 ] && grep -q '^FAIL  em-check $(1): line $(EM_FAULT_LINE) of .* does not parse' \
+	    $(CHECKS_OUT)/$(1)/em_fault/check.log; then \
+	  echo "PASS  em-check-fault $(1): the check fails on line $(EM_FAULT_LINE) of the activity garbled"; \
+	else \
+	  echo "FAIL  em-check-fault $(1): the check does not fail on the garbled line, see $(CHECKS_OUT)/$(1)/em_fault/check.log"; \
+	  exit 1; \
+	fi
 endef
 
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call level_checks,$(level))))
 
 # The partitions' timing models carry no power, so each partition on the
 # top's grid takes the power measured on its own layout
-$(CHECKS_OUT)/ldc_top/power_grid.log: $(CHECKS_OUT)/ldc_cam/power_grid.log
-$(CHECKS_OUT)/ldc_top/power_grid.log: private CHECK_PARTITION_POWER = \
-  CHECK_PARTITION_POWER=$(shell sed -n 's/^RESULT power own_w \([^ ]*\) .*/\1/p' $(CHECKS_OUT)/ldc_cam/power_grid.log)
+$(ldc_top_EM_OUT)/power_grid.log: $(ldc_cam_EM_OUT)/power_grid.log
+$(ldc_top_EM_OUT)/power_grid.log: private CHECK_PARTITION_POWER = \
+  CHECK_PARTITION_POWER=$(shell sed -n 's/^RESULT power own_w \([^ ]*\) .*/\1/p' $(ldc_cam_EM_OUT)/power_grid.log)
 
 # Every level runs, and the target fails if one of them failed
 .PHONY: rc-correlation margin-check em-check rc-agreement

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Supply currents of a block against the LEF's DC current density, and its static drop."""
+"""Supply currents of a block against the LEF's DC current density, its static drop, and its power
+against sign-off's on the workload."""
 
 import argparse
 import collections
 import csv
+import json
 import os
 import re
 import sys
@@ -130,12 +132,29 @@ def check_net(net, currents_path, shapes_path, order, kinds, limits):
     return worst, unmatched, pieces
 
 
+def signoff_power(path):
+    """The level's power on the workload in its sign-off run, in mW."""
+    try:
+        with open(path, encoding="utf-8") as f:
+            power = float(json.load(f)["figures"]["power_mw"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"cannot read power_mw from {path} ({error})")
+    if power <= 0.0:
+        fail(f"{path} gives a power_mw of {power}")
+    return power
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--log", required=True, help="log of the power grid session")
     parser.add_argument("--dir", required=True, help="folder of its current and shape files")
+    parser.add_argument("--signoff-report", required=True, help="report.json of the level's sign-off run")
+    parser.add_argument("--min-annotated", type=float, required=True,
+                        help="share of the netlist's pins that must take an activity")
+    parser.add_argument("--power-tolerance", type=float, required=True,
+                        help="largest relative difference from sign-off's power")
     args = parser.parse_args()
     global LEVEL
     LEVEL = args.level
@@ -144,14 +163,29 @@ def main():
         if not os.path.isfile(path):
             fail(f"cannot read {path}")
     order, kinds, limits = read_limits(args.lef)
+    reference = signoff_power(args.signoff_report)
     with open(args.log, encoding="utf-8") as f:
         log = f.read()
+    activity = re.search(r"^RESULT activity names (\d+) pins (\d+) annotated (\d+)$", log, re.M)
     power = re.search(r"^RESULT power own_w (\S+) partitions (\d+) partition_w (\S+)$", log, re.M)
     drops = re.findall(r"^RESULT drop (\S+) percent (\S+) limit (\S+) grid_power_w (\S+)$", log, re.M)
+    if activity is None:
+        fail(f"{args.log} shows no activity read")
     if power is None or len(drops) != 2:
         fail(f"{args.log} has no power or not two drops; the session did not finish")
 
     failures = []
+    pins, annotated = int(activity.group(2)), int(activity.group(3))
+    if pins == 0 or annotated < args.min_annotated * pins:
+        failures.append(f"{annotated} of {pins} pins took an activity, under {100 * args.min_annotated:.0f}%")
+    own = float(power.group(1)) * 1e3
+    partitions = int(power.group(2))
+    total = own + float(power.group(3)) * 1e3
+    difference = total / reference - 1.0
+    if abs(difference) > args.power_tolerance:
+        failures.append(f"power {total:.2f} mW against sign-off's {reference:.2f} mW ({100 * difference:+.1f}%), "
+                        f"more than {100 * args.power_tolerance:.0f}% apart")
+
     worst_all = None
     print(f"{args.level}: worst current of each layer against the LEF's limit")
     print(f"{'net':4} {'layer':10} {'current mA':>11} {'allowed mA':>11} {'share':>7}")
@@ -174,11 +208,10 @@ def main():
     if worst_all is None:
         failures.append("no piece was judged")
 
-    own = float(power.group(1)) * 1e3
-    partitions = int(power.group(2))
     text = f"power {own:.1f} mW"
     if partitions:
         text += f" and {partitions} partitions {float(power.group(3)) * 1e3:.1f} mW"
+    text += f" (sign-off {reference:.2f} mW, {100 * difference:+.1f}%), activity on {annotated} of {pins} pins"
     text += ", drop " + " ".join(f"{net} {percent}%" for net, percent, _, _ in drops) + f" (limit {drops[0][2]}%)"
     if worst_all:
         text += f", worst current {100 * worst_all[0]:.1f}% of the limit ({worst_all[1]} {worst_all[2]})"

@@ -2,26 +2,125 @@
 
 source [file dirname [info script]]/../../flow/lib/common.tcl
 
-foreach name {CHECK_SPEF CHECK_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
+proc require_env {names} {
+  foreach name $names {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "$name is not set"
+    }
   }
 }
+require_env {CHECK_STEP CHECK_OUT}
 set out_dir $::env(CHECK_OUT)
 file mkdir $out_dir
+set power_table $out_dir/instance_power.txt
 
+# A fault in the activity ends the session with the check's own FAIL line
+proc activity_fail {message} {
+  puts "FAIL  em-check $::env(BLOCK): $message"
+  exit 1
+}
+
+# Power of every instance on the workload, in the timer that sign-off runs,
+# at its corner and on the final DEF (CHECK_STEP power). The layout tool gives
+# a scan flop's clock pin about half the internal power that this timer does.
+if {$::env(CHECK_STEP) eq "power"} {
+  require_env {CHECK_DEF CHECK_SPEF CHECK_ACTIVITY}
+
+  # Activity of the level's sign-off run, one line a pin or port:
+  #   set "::so::activity(NAME)" {TOGGLES_PER_SECOND STATIC_PROBABILITY}
+  # The loop that sign-off applies them with follows the last one and is not read.
+  set activity_path $::env(CHECK_ACTIVITY)
+  if {![file isfile $activity_path] || ![file readable $activity_path]} {
+    activity_fail "cannot read the activity $activity_path"
+  }
+  set activity_file [open $activity_path r]
+  set line_number 0
+  while {[gets $activity_file line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[string match "foreach *" $line]} {
+      break
+    }
+    if {![regexp {^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$} $line -> name toggles probability]
+        || ![string is double -strict $toggles] || ![string is double -strict $probability]
+        || $toggles < 0 || $probability < 0 || $probability > 1} {
+      activity_fail "line $line_number of $activity_path does not parse: [string range $line 0 99]"
+    }
+    set activity([subst -nocommands -novariables $name]) [list $toggles $probability]
+  }
+  close $activity_file
+  if {[array size activity] == 0} {
+    activity_fail "$activity_path holds no activity"
+  }
+
+  flow::read_libraries
+  flow::read_lefs
+  read_def $::env(CHECK_DEF)
+  flow::read_constraints propagated
+  read_spef $::env(CHECK_SPEF)
+
+  # Sign-off names the hierarchy and the pin with dots, as the netlist does.
+  # A clock's port keeps its clock's activity.
+  set seconds_per_unit [sta::time_ui_sta 1.0]
+  set pins 0
+  set annotated 0
+  foreach {objects kind} [list [get_pins -hierarchical *] pins [all_inputs] input_ports] {
+    foreach object $objects {
+      set name [string map {\\ {} / .} [get_full_name $object]]
+      if {$kind eq "pins"} {
+        if {[$object is_pwr_gnd] || [$object net] eq "NULL"} {
+          continue
+        }
+        incr pins
+      }
+      if {![info exists activity($name)]} {
+        continue
+      }
+      if {$kind eq "input_ports" && [lindex [get_property $object activity] 2] eq "clock"} {
+        continue
+      }
+      lassign $activity($name) toggles probability
+      set_power_activity -$kind $object -density [expr {$toggles * $seconds_per_unit}] -duty $probability
+      if {$kind eq "pins"} {
+        incr annotated
+      }
+    }
+  }
+  puts [format "RESULT activity names %d pins %d annotated %d" [array size activity] $pins $annotated]
+
+  report_power -digits 4
+  set table [open $power_table w]
+  foreach inst [sta::network_leaf_instances] {
+    puts $table [list [get_full_name $inst] [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]]
+  }
+  close $table
+  exit
+}
+
+# The grid in the layout tool, each instance at the power of the power step
 flow::read_libraries
 read_db $flow::build/10_fill.odb
-flow::read_constraints propagated
-flow::set_rc
-read_spef $::env(CHECK_SPEF)
 
-# Activity at the timer's default
-set_power_activity -input -activity 0.1 -duty 0.5
+set db_block [ord::get_db_block]
+if {![file readable $power_table]} {
+  error "no instance power in $power_table"
+}
+set own_power 0.0
+set table [open $power_table r]
+while {[gets $table line] >= 0} {
+  lassign $line name power
+  if {[$db_block findInst $name] eq "NULL"} {
+    error "$name of $power_table is not in the database"
+  }
+  set_pdnsim_inst_power -inst $name -power $power
+  set own_power [expr {$own_power + $power}]
+}
+close $table
 
 # A partition placed here has no power in its timing model, so each instance
 # takes the power measured on the partition's own layout
-set db_block [ord::get_db_block]
 set partitions {}
 if {[info exists block(partition_master)]} {
   if {![info exists ::env(CHECK_PARTITION_POWER)] || $::env(CHECK_PARTITION_POWER) eq ""} {
@@ -34,19 +133,11 @@ if {[info exists block(partition_master)]} {
     }
   }
 }
-
-sta::with_output_to_variable power_text {
-  report_power -digits 4
-}
-puts $power_text
-if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
-  error "no total in the power report"
-}
 set partition_power 0.0
 if {[llength $partitions]} {
   set partition_power [expr {[llength $partitions] * $::env(CHECK_PARTITION_POWER)}]
 }
-puts [format "RESULT power own_w %.6g partitions %d partition_w %.6g" $total [llength $partitions] $partition_power]
+puts [format "RESULT power own_w %.6g partitions %d partition_w %.6g" $own_power [llength $partitions] $partition_power]
 
 # Supply shapes of a net for the current check: wires, via arrays (cut
 # outline, cut count, pads) and the supply pins of macros
