@@ -102,6 +102,16 @@ $(1)-em-check: $$($(1)_EM_OUT)/power_grid.log
 	  --signoff-report $$($(1)_SIGNOFF_RUN)/report.json --min-annotated $(EM_MIN_ANNOTATED) \
 	  --power-tolerance $(EM_POWER_TOLERANCE)
 
+# Clock tree by branch, with insertion delay and skew at the slow corner on
+# the layout's extraction; a report, judged by nothing
+.PHONY: $(1)-clock-tree
+$(1)-clock-tree: $$($(1)_LAYOUT)/stamps/rcx
+	@mkdir -p $(CHECKS_OUT)/$(1)
+	@env $$($(1)_CHECK_ENV) CHECK_SPEF=$$(abspath $$($(1)_CHECK_RCX_SLOW)) \
+	  $(LAYOUT) scripts/clock_tree.tcl > $(CHECKS_OUT)/$(1)/clock_tree.log 2>&1 \
+	  || { tail -3 $(CHECKS_OUT)/$(1)/clock_tree.log; echo "FAIL  clock-tree $(1): the session failed"; exit 1; }
+	@grep '^TREE ' $(CHECKS_OUT)/$(1)/clock_tree.log | sed 's/^TREE /$(1) /'
+
 # The check on a copy of the activity with one line garbled, which must fail
 # on that line
 $(1)-em-check-fault: $$($(1)_LAYOUT)/stamps/rcx
@@ -130,8 +140,8 @@ $(ldc_top_EM_OUT)/power_grid.log: private CHECK_PARTITION_POWER = \
   CHECK_PARTITION_POWER=$(shell sed -n 's/^RESULT power own_w \([^ ]*\) .*/\1/p' $(ldc_cam_EM_OUT)/power_grid.log)
 
 # Every level runs, and the target fails if one of them failed
-.PHONY: rc-correlation margin-check em-check rc-agreement
-rc-correlation margin-check em-check rc-agreement:
+.PHONY: rc-correlation margin-check em-check em-check-fault rc-agreement clock-tree
+rc-correlation margin-check em-check em-check-fault rc-agreement clock-tree:
 	@status=0; \
 	for level in $(CHECKS_LEVELS); do \
 	  $(MAKE) --no-print-directory -s $$level-$@ || status=1; \

@@ -1,0 +1,128 @@
+# Clock tree by branch on a finished layout: buffers, leaves and sinks of the
+# ungated tree and below the clock gates, with insertion delay and skew at the
+# slow corner on the layout's extraction
+
+source [file dirname [info script]]/../flow/lib/common.tcl
+
+if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
+  error "CHECK_SPEF is not set or missing"
+}
+flow::read_libraries
+read_db $flow::build/10_fill.odb
+flow::read_constraints propagated
+flow::set_rc
+read_spef $::env(CHECK_SPEF)
+
+set db_block [ord::get_db_block]
+set gate_masters $tech(clock_gates)
+
+proc is_tree_buffer {inst} {
+  set name [$inst getName]
+  expr {[string match clkbuf_* $name] || [string match sram_clock_* $name]}
+}
+
+# Walk a clock net: buffers, leaves (buffers or gates driving sinks), sinks,
+# gates below, and the register clock pins reached
+proc walk {net} {
+  global gate_masters
+  set buffers 0
+  set leaves 0
+  set sinks {}
+  set gates {}
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      incr buffers
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} {
+        lassign [walk $out] b l s g
+        incr buffers $b
+        incr leaves $l
+        lappend sinks {*}$s
+        lappend gates {*}$g
+      }
+    } elseif {[lsearch -exact $gate_masters [[$inst getMaster] getName]] >= 0} {
+      lappend gates $inst
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      incr direct
+    }
+  }
+  if {$direct > 0} {
+    incr leaves
+  }
+  list $buffers $leaves $sinks $gates
+}
+
+proc arrivals {pins} {
+  set values {}
+  foreach pin $pins {
+    set value [get_property [get_pins $pin] arrival_max_rise]
+    if {$value ne "" && $value ne "INF" && $value > -1e9 && $value < 1e9} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+proc summary {label buffers leaves sinks} {
+  set values [arrivals $sinks]
+  set count [llength $sinks]
+  if {[llength $values]} {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  } else {
+    lassign {0 0 0} low high mean
+  }
+  set per_leaf [expr {$leaves ? double($count) / $leaves : 0.0}]
+  puts [format "TREE %-34s buffers %5d leaves %5d sinks %5d sinks_per_leaf %5.2f insertion_ns %.3f %.3f %.3f skew_ns %.3f timed %d" \
+    $label $buffers $leaves $count $per_leaf $low $mean $high [expr {$high - $low}] [llength $values]]
+}
+
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set net [$db_block findNet $clock_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [walk $net] buffers leaves pins gates
+  set sinks {}
+  set macro_pins {}
+  foreach pin $pins {
+    set inst [$db_block findInst [file dirname $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_pins $pin
+    } else {
+      lappend sinks $pin
+    }
+  }
+  summary "$clock_name ungated" $buffers $leaves $sinks
+  if {[llength $macro_pins]} {
+    summary "$clock_name macro pins" 0 0 $macro_pins
+  }
+  set gated_buffers 0
+  set gated_leaves 0
+  set gated_sinks {}
+  set pending $gates
+  set gate_count 0
+  while {[llength $pending]} {
+    set gate [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    incr gate_count
+    set out [[$gate findITerm GCLK] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    lassign [walk $out] b l s g
+    incr gated_buffers $b
+    incr gated_leaves $l
+    lappend gated_sinks {*}$s
+    lappend pending {*}$g
+  }
+  summary "$clock_name gated ($gate_count gates)" $gated_buffers $gated_leaves $gated_sinks
+}
