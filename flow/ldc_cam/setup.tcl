@@ -112,6 +112,8 @@ set block(sram_clock_buffer) sg13g2_buf_4
 set block(sram_clock_buffer_delay) 0.20
 set block(sram_clock_wire_delay) 0.0001
 set block(sram_clock_reach) 500.0
+set block(sram_clock_tries) 12
+set block(sram_clock_tolerance) 0.03
 
 # Margins in ns, on top of the kit's where larger
 set block(hold_margin) 0.10

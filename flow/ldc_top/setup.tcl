@@ -158,6 +158,8 @@ set block(sram_clock_buffer) sg13g2_buf_4
 set block(sram_clock_buffer_delay) 0.20
 set block(sram_clock_wire_delay) 0.0001
 set block(sram_clock_reach) 500.0
+set block(sram_clock_tries) 12
+set block(sram_clock_tolerance) 0.03
 # The tree builder balances the band against each partition's tree inside
 # only roughly, and can leave the partitions' mean register a tenth of a ns
 # or more before the band's. Buffers at the driver of each partition's clock

@@ -152,61 +152,52 @@ proc flow::sram_clock_attach {} {
     lappend pending [list $inst $buffer $pin_x $pin_y $block(sram_clock_buffer_delay)]
   }
 
-  # The tap whose arrival, with the buffer and the wire, comes nearest the
-  # target. A second round corrects each estimate by what the first gave, and
-  # the nearer of the two stays.
-  set kept [dict create]
-  for {set round 1} {$round <= 2} {incr round} {
-    set next {}
-    foreach item $pending {
-      lassign $item inst buffer pin_x pin_y delay
-      set inst_name [$inst getName]
-      lassign [flow::sram_clock_capture_arrival $inst] captures capture_arrival
-      set target [expr {$capture_arrival - $block(sram_clock_advance)}]
-      set input [$buffer findITerm A]
+  # Taps are tried in the order of their estimated arrival at the pin, and
+  # each try is timed, since a long wire on a loaded tap net is far from the
+  # estimate. The nearest to the target stays.
+  foreach item $pending {
+    lassign $item inst buffer pin_x pin_y delay
+    set inst_name [$inst getName]
+    lassign [flow::sram_clock_capture_arrival $inst] captures capture_arrival
+    set target [expr {$capture_arrival - $block(sram_clock_advance)}]
+    set candidates {}
+    foreach tap [flow::sram_clock_taps $pin_x $pin_y] {
+      lassign $tap net arrival distance
+      set estimate [expr {$arrival + $delay + $distance * $block(sram_clock_wire_delay)}]
+      lappend candidates [list [expr {abs($estimate - $target)}] $net $distance]
+    }
+    if {![llength $candidates]} {
+      error "$inst_name: no tree net within $block(sram_clock_reach) um has room for the SRAM clock buffer"
+    }
+    set input [$buffer findITerm A]
+    set best {}
+    set best_error 1e9
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$block(sram_clock_tries) - 1}]] {
+      lassign $candidate cost net distance
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
-      set best {}
-      set best_cost 1e9
-      foreach tap [flow::sram_clock_taps $pin_x $pin_y] {
-        lassign $tap net arrival distance
-        set estimate [expr {$arrival + $delay + $distance * $block(sram_clock_wire_delay)}]
-        set cost [expr {abs($estimate - $target)}]
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best [list $net $arrival $estimate $distance]
-        }
-      }
-      if {![llength $best]} {
-        error "$inst_name: no tree net within $block(sram_clock_reach) um has room for the SRAM clock buffer"
-      }
-      lassign $best tap_net tap_arrival estimate distance
-      $input connect $tap_net
-      lappend next [list $inst $buffer $pin_x $pin_y $delay $tap_net $estimate $target $distance]
-    }
-    estimate_parasitics -placement
-    set pending {}
-    foreach item $next {
-      lassign $item inst buffer pin_x pin_y delay tap_net estimate target distance
-      set arrival [flow::sram_clock_arrival [$inst getName]/A_CLK]
-      puts [format "FLOW sram_clock round %d %s tap %s estimate %.3f arrival %.3f target %.3f wire %.0f um" \
-        $round [$inst getName] [$tap_net getName] $estimate $arrival $target $distance]
-      lappend pending [list $inst $buffer $pin_x $pin_y [expr {$delay + $arrival - $estimate}]]
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival [flow::sram_clock_arrival $inst_name/A_CLK]
       set error [expr {abs($arrival - $target)}]
-      if {![dict exists $kept $buffer] || $error < [lindex [dict get $kept $buffer] 1]} {
-        dict set kept $buffer [list $tap_net $error]
+      if {$error < $best_error} {
+        set best_error $error
+        set best [list $net $arrival $distance]
+      }
+      if {$error < $block(sram_clock_tolerance)} {
+        break
       }
     }
-  }
-  dict for {buffer best} $kept {
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne [lindex $best 0]} {
+    lassign $best net arrival distance
+    if {[$input getNet] ne $net} {
       $input disconnect
-      $input connect [lindex $best 0]
-      puts "FLOW sram_clock [$buffer getName] back on [[lindex $best 0] getName]"
+      $input connect $net
     }
+    puts [format "FLOW sram_clock %s tap %s arrival %.3f target %.3f wire %.0f um" \
+      $inst_name [$net getName] $arrival $target $distance]
   }
+  estimate_parasitics -placement
 }
 
 # Arrivals after placement and repair, for the stage's report
