@@ -69,7 +69,8 @@ step rc-agreement make THREADS="$THREADS" rc-agreement
 step bench-edges make THREADS="$THREADS" bench-edges
 step rc-correlation make THREADS="$THREADS" rc-correlation
 step margin-check make THREADS="$THREADS" margin-check
-step em-check make THREADS="$THREADS" em-check
+step em-check make THREADS="$THREADS" em-check em-check-fault
+step clock-tree make THREADS="$THREADS" clock-tree
 step ldc_cam-scan-sim make THREADS="$THREADS" ldc_cam-scan-sim
 step ldc_top-scan-sim make THREADS="$THREADS" ldc_top-scan-sim
 step xcheck make THREADS="$THREADS" xcheck
@@ -112,7 +113,7 @@ fi
     fi
     for log in "$LOGS"/*.log; do
         case $log in *signoff-*|*release-*|*build-*|*pictures*|*doc-tables*|*/antenna.log) continue ;; esac
-        grep -hE '^(PASS|FAIL|OPEN|check_tm2|RESULT) ' "$log" | head -n 12
+        grep -hE '^(PASS|FAIL|OPEN|check_tm2|RESULT|ldc_cam|ldc_top) ' "$log" | head -n 12
     done
 } > build/signoff/summary.txt
 echo
