@@ -277,8 +277,17 @@ $(eval $(call spare_checks,ldc_cam,$(TECH),$(ldc_cam_CHECK_DEF),$(BUILD)/ldc_cam
 
 # Pictures for the documents; other levels add rules of their own
 .PHONY: pictures
-pictures:: $(BUILD)/ldc_cam/ldc_cam.png
-	cp $< doc/ldc_cam.png
+pictures:: $(BUILD)/ldc_cam/ldc_cam.png $(BUILD)/ldc_cam/ldc_cam_gates.png
+	cp $(BUILD)/ldc_cam/ldc_cam.png doc/ldc_cam.png
+	cp $(BUILD)/ldc_cam/ldc_cam_gates.png runs/ldc_cam-gates.png
+
+# The partition with only its clock gates, the registers below them and
+# their clock wires
+$(BUILD)/ldc_cam/ldc_cam_gates.png: $(BUILD)/ldc_cam/stamps/fill scripts/gate_picture.tcl
+	env $(ldc_cam_ENV) PICTURE_DEF=$(abspath $(BUILD)/ldc_cam/final/ldc_cam.def) PICTURE_OUT=$(abspath $@) \
+	  PICTURE_BYTES=300000 QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) scripts/gate_picture.tcl \
+	  > $(BUILD)/ldc_cam/logs/gate_picture.log 2>&1 || { tail -5 $(BUILD)/ldc_cam/logs/gate_picture.log; exit 1; }
+	@grep -h '^FLOW ' $(BUILD)/ldc_cam/logs/gate_picture.log
 
 .PHONY: clean-ldc_cam
 clean-ldc_cam:
