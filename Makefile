@@ -293,6 +293,17 @@ $(BUILD)/ldc_cam/ldc_cam_gates.png: $(BUILD)/ldc_cam/stamps/fill scripts/gate_pi
 clean-ldc_cam:
 	rm -rf $(BUILD)/ldc_cam
 
+# Power tables of each level from its sign-off run: by unit and kind, the
+# clock tree by branch, and the register groups with their load share
+.PHONY: power-tables
+power-tables:
+	@mkdir -p $(BUILD)/signoff/power_tables
+	@for level in ldc_cam ldc_top; do \
+	  $(PYTHON) scripts/power_table.py $(BUILD)/signoff/$$level $(BUILD)/$$level/final/$$level.v \
+	    -o $(BUILD)/signoff/power_tables/$$level.rst --json $(BUILD)/signoff/power_tables/$$level.json || exit 1; \
+	  echo "PASS  power-tables $$level: $(BUILD)/signoff/power_tables/$$level.rst"; \
+	done
+
 # Sign-off of both levels from the sources: RECORD=1 renews runs/signoff.csv,
 # RELEASE=1 adds a release run of each level
 .PHONY: signoff

@@ -71,6 +71,7 @@ step rc-correlation make THREADS="$THREADS" rc-correlation
 step margin-check make THREADS="$THREADS" margin-check
 step em-check make THREADS="$THREADS" em-check em-check-fault
 step clock-tree make THREADS="$THREADS" clock-tree
+step power-tables make THREADS="$THREADS" power-tables
 step ldc_cam-scan-sim make THREADS="$THREADS" ldc_cam-scan-sim
 step ldc_top-scan-sim make THREADS="$THREADS" ldc_top-scan-sim
 step xcheck make THREADS="$THREADS" xcheck
