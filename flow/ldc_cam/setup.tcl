@@ -115,5 +115,7 @@ set block(sram_clock_reach) 500.0
 set block(sram_clock_tries) 12
 set block(sram_clock_tolerance) 0.03
 
-# Margins in ns, on top of the kit's where larger
-set block(hold_margin) 0.10
+# Margins in ns, on top of the kit's where larger. Hold is repaired to 0.12 ns
+# so that sign-off keeps the flow's 0.10 ns: at the SRAM input pins its
+# extraction read 9 ps less than the flow's estimate.
+set block(hold_margin) 0.12
