@@ -579,13 +579,16 @@ Timing budget at the slow corner
      - plan
    * - SRAM DOUT
      - clock to output 5.3 to 5.4 ns of 6.45
-     - DOUT goes straight into a register at the macro edge. The tree clocks
-       the SRAMs 0.3 to 0.5 ns ahead of the registers.
+     - DOUT goes straight into a register at the macro edge. From release
+       1.5 each SRAM's clock is tapped from the tree about 0.2 ns ahead of
+       the registers that capture its read data (Power on the workload);
+       release 1.4 had no advance.
    * - SRAM inputs
      - address and data setup about -0.6 ns, enables +0.3 to +0.85 ns, hold up
        to 0.85 ns
-     - the grant to address and enable path has about 4.5 ns. Hold is mended
-       with delay cells.
+     - the grant to address and enable path has about 4.5 ns, less the SRAM
+       clock's advance. Hold is mended with delay cells, and the advance
+       raises it.
    * - pixel ports
      - 65% outside, about 2.25 ns inside
      - outputs leave a flop of the output slice, ready enters one
@@ -797,3 +800,58 @@ power on TopMetal2 straps joined to the partitions' TopMetal1. TopMetal2 lines
 wider than 5 um keep 5 um apart where they run side by side for over 50 um
 (TM2.bR). The static drop limit of 3% a rail is shared as 2.0% inside a
 partition and 1.0% at the top, since the two add.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is judged on the testbench's workload run at the typical corner, as
+sign-off's power check takes it: at most 40.0 mW for a partition and 200 mW
+for the chip, whose figure adds each partition's own run to the top's. Release
+1.4 drew 49.39 mW in a partition and 241.49 mW for the chip, and nearly half
+of a partition's power was in registers that were clocked every cycle while
+they loaded at tile or row rate. From release 1.5 those registers are gated.
+
+A register group that loads under one condition takes its clock from a
+``clock_gate`` whose enable is that condition, and loses its feedback mux. The
+rules are these:
+
+- One gate serves a group with a common enable. A group of fewer than 8 flops
+  keeps its mux, since the gate and its leaf cost more than they save.
+- The enable is the condition under which the group loaded before, so the
+  function does not change. A pipeline register that loaded every cycle may
+  load under its stage's valid only where nothing reads it otherwise.
+- Every gate is also open while its domain's reset is asserted. The reset's
+  clear acts on an edge in simulation, and a synchronizer that starts low
+  from a random power-up gives none, so a gated register's first clock edge
+  must come during the reset.
+- Every gate's test enable is ``test_mode``, so all gates are open in scan
+  shift and capture, and every gated flop is on a chain.
+- The enable is timed by slack, not by source. A gate is clocked earlier than
+  its flops by the part of the tree below it (about 0.6 ns), which its enable
+  loses against a data path, while the removed mux gives about 0.25 ns back.
+  Each gate's gating check at the slow corner after the tree keeps at least
+  the flow's stage margin. An enable is not delayed by a register where that
+  would move a unit by a cycle, as it would the mesh stepper.
+- A group whose enable is nearly always true on the workload saves nothing.
+  The output slices' ``out_data`` loads under ``pixN_ready``, which the
+  workload holds high, and lies on the top's worst paths, so it keeps its mux
+  and only ``skid_data`` is gated.
+
+A gated flop still draws power at its D pin while its clock rests low, so a
+group saves its clock power times the share of cycles in which it does not
+load, less the D-pin power at its source's toggle rate. The SRAMs are already
+selected only when they are read or written, and their power is access energy
+that the workload fixes, so they are not changed.
+
+The clock tree is built in one pass, with the gated branches balanced against
+the rest. Leaves take up to 8 sinks (the kit's fanout limit), in clusters up to
+200 um across, since a gated group spreads its flops over 400 to 600 um and a
+60 um cluster left 2.6 sinks a leaf below the gates. The tree is reported by
+branch, gated and ungated, with its buffers, leaves, sinks, insertion delay
+and skew (``make LEVEL-clock-tree``), and the buffer count is not a goal.
+
+The SRAM clock pins leave the clock net before the tree is built. Each SRAM is
+then driven by a buffer of its own from the ungated tree net whose timed
+arrival comes nearest 0.2 ns ahead of the mean arrival of the registers that
+capture its read data. The read path gains that time and the address and
+enable paths give it up, which also raises hold at the address pins.
