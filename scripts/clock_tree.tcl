@@ -16,9 +16,10 @@ read_spef $::env(CHECK_SPEF)
 set db_block [ord::get_db_block]
 set gate_masters $tech(clock_gates)
 
+# Every buffer on a clock net counts as the tree's: the tree builder's, the
+# SRAM clock buffers and the top's delay buffers ahead of each partition
 proc is_tree_buffer {inst} {
-  set name [$inst getName]
-  expr {[string match clkbuf_* $name] || [string match sram_clock_* $name]}
+  string match sg13g2_buf_* [[$inst getMaster] getName]
 }
 
 # Walk a clock net: buffers, leaves (buffers or gates driving sinks), sinks,
