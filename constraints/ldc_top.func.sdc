@@ -22,6 +22,12 @@ if {![info exists ::ldc_test_inputs_free]} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# Constant partition output
+# Windows start on an even quad row, so bit 0 of each partition's tile row is
+# always low (the partition's structure check finds the pin constant), and
+# the partition's timing view gives that pin no arc
+set_case_analysis 0 [get_pins {u_cam*/treq_y[0]}]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
