@@ -102,7 +102,7 @@ set block(spare_budget) 1.0
 # No repeater distance is given. With 100 um the tree of a development netlist
 # came out 17 levels and 2.4 ns deep, and 6 levels and 1.0 ns without one.
 set block(cts_cluster_size) 8
-set block(cts_cluster_diameter) 200
+set block(cts_cluster_diameter) 100
 set block(cts_max_skew) 0.15
 
 # SRAM clocks ahead of the registers that capture their read data, at the
@@ -115,7 +115,8 @@ set block(sram_clock_reach) 500.0
 set block(sram_clock_tries) 12
 set block(sram_clock_tolerance) 0.03
 
-# Margins in ns, on top of the kit's where larger. Hold is repaired to 0.12 ns
-# so that sign-off keeps the flow's 0.10 ns: at the SRAM input pins its
-# extraction read 9 ps less than the flow's estimate.
-set block(hold_margin) 0.12
+# Margins in ns, on top of the kit's where larger
+set block(hold_margin) 0.10
+# Hold repairs aim 0.02 ns above the margin, so that sign-off keeps it: at
+# the SRAM input pins sign-off's extraction read 9 ps less than the flow
+set block(hold_repair_allowance) 0.02

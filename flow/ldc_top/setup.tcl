@@ -173,10 +173,11 @@ set block(late_derate) 1.05
 # Net delays at the RC corners: 0.95 x 0.88 early, 1.05 x 1.12 late
 set block(corner_net_derate) {0.836 1.176}
 
-# Margins in ns, on top of the kit's where larger. Hold is repaired to 0.12 ns
-# so that sign-off keeps the flow's 0.10 ns: at the SRAM input pins its
-# extraction read 9 ps less than the flow's estimate.
-set block(hold_margin) 0.12
+# Margins in ns, on top of the kit's where larger
+set block(hold_margin) 0.10
+# Hold repairs aim 0.02 ns above the margin, so that sign-off keeps it: at
+# the SRAM input pins sign-off's extraction read 9 ps less than the flow
+set block(hold_repair_allowance) 0.02
 # Hold repair keeps this much setup slack. The pixel ready inputs fan out to
 # both output registers of a slice; their short paths need hold buffers, and
 # on the shared trunk those cost the long paths to the skid registers up to

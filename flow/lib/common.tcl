@@ -148,7 +148,11 @@ proc flow::hold_repair_args {} {
 
 proc flow::hold_margin {} {
   global tech block
-  expr {max($tech(hold_margin), $block(hold_margin))}
+  set margin [expr {max($tech(hold_margin), $block(hold_margin))}]
+  if {[info exists block(hold_repair_allowance)]} {
+    set margin [expr {$margin + $block(hold_repair_allowance)}]
+  }
+  return $margin
 }
 
 proc flow::open_stage {name {clocks ideal}} {
