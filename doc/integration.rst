@@ -17,14 +17,11 @@ stamp, so a second call rebuilds and copies nothing unless an input changed.
 in ``build/handoff`` is committed. Both levels are signed off (see the
 README).
 
-From release 1.4 the top is the metal-only ECO of the release 1.3 top
-(README, Release 1.4). ``make signoff`` writes its hand-off with
-``TOP_LAYOUT=build/ldc_top_eco``, so that the ``ldc_top`` folder holds the
-ECO's views beside the partition's; run ``make handoff
-TOP_LAYOUT=build/ldc_top_eco`` to write them alone, since a plain ``make
-handoff`` writes the release 1.3 top's. The ECO keeps the top's ports, pin
-shapes, outline and cells, so its LEF differs from release 1.3's only in the
-order of its pins and in the obstructions where the new routes run.
+Release 1.5 is a new all-layer revision of both levels (README, Release
+1.5), and ``make signoff`` writes the hand-off of both from the RTL, as a
+plain ``make handoff`` does. Release 1.4's top was a metal-only ECO of the
+release 1.3 top, whose hand-off its own commit writes with
+``TOP_LAYOUT=build/ldc_top_eco``.
 
 In the table BLOCK stands for ``ldc_cam`` or ``ldc_top``. The target is the
 one that writes the view into the level's build folder, from where

@@ -834,8 +834,12 @@ rules are these:
   would move a unit by a cycle, as it would the mesh stepper.
 - A group whose enable is nearly always true on the workload saves nothing.
   The output slices' ``out_data`` loads under ``pixN_ready``, which the
-  workload holds high, and lies on the top's worst paths, so it keeps its mux
-  and only ``skid_data`` is gated.
+  workload holds high, and lies on the top's worst paths, so it keeps its
+  mux. So does ``skid_data``, whose enable follows the same port: gated, its
+  gating check missed the stage margin in flat timing (-0.003 ns).
+- A gating change stays only where the top's mutant check keeps its bar. The
+  window planner's four state groups moved the top's draw onto a mutant that
+  no bench run catches, so they keep their muxes.
 
 A gated flop still draws power at its D pin while its clock rests low, so a
 group saves its clock power times the share of cycles in which it does not
@@ -844,11 +848,15 @@ selected only when they are read or written, and their power is access energy
 that the workload fixes, so they are not changed.
 
 The clock tree is built in one pass, with the gated branches balanced against
-the rest. Leaves take up to 8 sinks (the kit's fanout limit), in clusters up to
-200 um across, since a gated group spreads its flops over 400 to 600 um and a
-60 um cluster left 2.6 sinks a leaf below the gates. The tree is reported by
-branch, gated and ungated, with its buffers, leaves, sinks, insertion delay
-and skew (``make LEVEL-clock-tree``), and the buffer count is not a goal.
+the rest. Leaves take up to 8 sinks (the kit's fanout limit). A gated group
+spreads its flops over 400 to 600 um, and a 60 um cluster left 2.6 sinks a
+leaf below the gates, so clusters may span 100 um in the partition and 200
+um at the top. The layout tool takes one span for the whole tree, and in the
+partition 200 um leaves gave the ungated registers enough skew that the
+extracted setup fell 0.18 ns below the tree stage's estimate, past that
+stage's 0.10 ns margin. The tree is reported by branch, gated and ungated,
+with its buffers, leaves, sinks, insertion delay and skew (``make
+LEVEL-clock-tree``), and the buffer count is not a goal.
 
 The SRAM clock pins leave the clock net before the tree is built. Each SRAM is
 then driven by a buffer of its own from the ungated tree net whose timed

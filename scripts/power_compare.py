@@ -17,6 +17,13 @@ def load(path):
         sys.exit(f"power_compare.py: error: {path}: {error}")
 
 
+def clock_share(group, rates):
+    """A group's clock rate over the fastest clock's, which the fits are for."""
+    if group["clock"] not in rates:
+        sys.exit(f"power_compare.py: error: group {group['group']} is on {group['clock']}, which has no rate")
+    return rates[group["clock"]] / max(rates.values())
+
+
 def estimate(group, args):
     """Saving in mW of gating one enable group at its flops: their clock pins
     rest in the cycles in which it does not load, and their D pins see the
@@ -25,7 +32,7 @@ def estimate(group, args):
         if key not in group:
             sys.exit(f"power_compare.py: error: group {group.get('group')} has no {key}")
     idle = 1.0 - group["load"]
-    clock = group["flops"] * args.clock_uw * idle
+    clock = group["flops"] * args.clock_uw * idle * group["share"]
     data = group["flops"] * args.data_uw * max(0.0, group["data"] - group["changes"])
     return (clock - data) / 1000.0
 
@@ -52,6 +59,10 @@ def main():
     if before.get("level") != after.get("level"):
         sys.exit(f"power_compare.py: error: levels differ: {before.get('level')} and {after.get('level')}")
 
+    for group in before["groups"]:
+        if group["kind"] == "enable":
+            group["share"] = clock_share(group, before["clock_rates"])
+
     units = sorted(set(before["units"]) | set(after["units"]))
     rows = []
     totals = [0.0, 0.0, 0.0]
@@ -71,7 +82,7 @@ def main():
     tree_before = before["kinds"].get("tree", 0.0) + before["kinds"].get("tree_gated", 0.0)
     tree_after = after["kinds"].get("tree", 0.0) + after["kinds"].get("tree_gated", 0.0)
     # The tree's saving: each gated sink leaves the ungated tree's leaves
-    tree_guess = sum(group["flops"] * args.tree_uw * (1.0 - group["load"]) for group in before["groups"]
+    tree_guess = sum(group["flops"] * args.tree_uw * (1.0 - group["load"]) * group["share"] for group in before["groups"]
                      if group["kind"] == "enable" and group["load"] <= args.max_load
                      and group["flops"] >= args.min_flops) / 1000.0
 
