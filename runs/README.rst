@@ -300,3 +300,39 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `power recovery, all gates <power-recovery.rst>`_
+     - ldc_top
+     - mutant check of the integrated RTL
+     - 25 of 30 mutants (bar 26)
+     -
+     -
+     -
+     -
+     -
+   * - `power recovery, planner's muxes kept <power-recovery.rst>`_
+     - ldc_cam
+     - sign-off, PASS (record renewed)
+     - +0.363
+     - 0
+     - +0.111
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `power recovery, skid gate <power-recovery.rst>`_
+     - ldc_top
+     - flat timing
+     - -0.003 (skid gate's gating check)
+     -
+     - +0.091
+     -
+     -
+     - 2819.52 x 2328.48 um
+   * - `power recovery, partition clusters at 100 um <power-recovery.rst>`_
+     - ldc_cam
+     - margin check
+     - +0.256 (extracted, flow)
+     - 0
+     - +0.120
+     -
+     -
+     - 1379.52 x 986.58 um

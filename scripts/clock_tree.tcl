@@ -127,3 +127,20 @@ foreach clock [all_clocks] {
   }
   summary "$clock_name gated ($gate_count gates)" $gated_buffers $gated_leaves $gated_sinks
 }
+
+# Gating checks: setup at each clock gate's enable, at this corner
+set gate_pins {}
+foreach inst [$db_block getInsts] {
+  if {[lsearch -exact $gate_masters [[$inst getMaster] getName]] >= 0} {
+    lappend gate_pins [get_pins [$inst getName]/GATE]
+  }
+}
+if {[llength $gate_pins]} {
+  set paths [find_timing_paths -to $gate_pins -path_delay max -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "no timed path reaches a clock gate's enable"
+  }
+  set worst [lindex $paths 0]
+  puts [format "GATING worst setup slack %.3f ns of %d gates, at %s from %s" [get_property $worst slack] \
+    [llength $gate_pins] [get_full_name [get_property $worst endpoint]] [get_full_name [get_property $worst startpoint]]]
+}

@@ -110,7 +110,7 @@ $(1)-clock-tree: $$($(1)_LAYOUT)/stamps/rcx
 	@env $$($(1)_CHECK_ENV) CHECK_SPEF=$$(abspath $$($(1)_CHECK_RCX_SLOW)) \
 	  $(LAYOUT) scripts/clock_tree.tcl > $(CHECKS_OUT)/$(1)/clock_tree.log 2>&1 \
 	  || { tail -3 $(CHECKS_OUT)/$(1)/clock_tree.log; echo "FAIL  clock-tree $(1): the session failed"; exit 1; }
-	@grep '^TREE ' $(CHECKS_OUT)/$(1)/clock_tree.log | sed 's/^TREE /$(1) /'
+	@grep -E "^(TREE|GATING) " $(CHECKS_OUT)/$(1)/clock_tree.log | sed -E "s/^(TREE|GATING) /$(1) /"
 
 # The check on a copy of the activity with one line garbled, which must fail
 # on that line
