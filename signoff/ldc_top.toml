@@ -95,14 +95,6 @@ to = ["u_rst_sync.u_cfg_sync.stage1", "u_rst_sync.u_cfg_sync.stage2", "u_cfg_if.
 modes = ["func"]
 reason = "configuration reset, released through its synchronizer and seen on core_clk as cfg_in_reset"
 
-# Bit 0 of a partition's tile row is constant, so its timing view gives the
-# pin no arc and the pin looks unclocked
-[[crossing]]
-scheme = "static"
-from = ["u_cam*.treq_y"]
-to = ["u_fetch.g_cam[*].y_quad"]
-reason = "the plan aligns every window to an even quad row, so treq_y[0] is always 0 and the other bits are timed on core_clk through the view"
-
 # Scan ports carry no data in the functional mode
 [[timing.port]]
 name = "scan_*"
