@@ -858,6 +858,53 @@ stage's 0.10 ns margin. The tree is reported by branch, gated and ungated,
 with its buffers, leaves, sinks, insertion delay and skew (``make
 LEVEL-clock-tree``), and the buffer count is not a goal.
 
+The budget below starts from release 1.4's power on the workload by kind
+and takes off each group's estimated saving (clock-pin power of about 6.0 uW
+a flop times the cycles in which it does not load, scaled by its clock's
+rate, less 6.2 uW for each D toggle a cycle that the removed mux held back,
+and 2.5 uW a sink that leaves the ungated tree), with the rest of each kind
+kept as it was. The registers' estimate covers only the groups whose enable
+release 1.4's netlist shows, so the output FIFO and the return buffer's span
+ring come on top of it.
+
+.. list-table:: Power budget on the workload at the typical corner, in mW
+   :header-rows: 1
+
+   * - group
+     - partition, release 1.4
+     - partition, budget
+     - top's own, release 1.4
+     - top's own, budget
+   * - registers and gates
+     - 23.52
+     - 17.3
+     - 18.44
+     - 12.7
+   * - clock tree
+     - 7.75
+     - 5.1
+     - 8.56
+     - 6.2
+   * - SRAMs
+     - 12.46
+     - 12.5
+     - 11.67
+     - 11.7
+   * - logic
+     - 5.67
+     - 5.1
+     - 5.25
+     - 4.7
+   * - sum
+     - 49.39
+     - 40.0
+     - 43.92
+     - 35.3
+
+Four partitions at their budget and the top's own give 195.3 mW for the
+chip, under its 200 mW. The logic budget takes off the removed feedback
+muxes, about a tenth of each level's logic.
+
 The SRAM clock pins leave the clock net before the tree is built. Each SRAM is
 then driven by a buffer of its own from the ungated tree net whose timed
 arrival comes nearest 0.2 ns ahead of the mean arrival of the registers that
