@@ -336,3 +336,21 @@ gives the cause, the fix and the figures before and after.
      -
      -
      - 1379.52 x 986.58 um
+   * - `release 1.5 <release-1.5.rst>`_
+     - ldc_cam
+     - sign-off and release, PASS
+     - +0.374
+     - 0
+     - +0.104
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.5 <release-1.5.rst>`_
+     - ldc_top
+     - sign-off and release, PASS
+     - +0.217
+     - 0
+     - +0.131
+     -
+     - 0
+     - 2819.52 x 2328.48 um

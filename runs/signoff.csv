@@ -5,37 +5,37 @@ ldc_cam,bench_lane_rate_latency100_permille,610
 ldc_cam,bench_lane_rate_permille,607
 ldc_cam,bench_r_util_permille,927
 ldc_cam,bench_rready_low_cycles,8
-ldc_cam,cell_area_um2,558378
+ldc_cam,cell_area_um2,545430
 ldc_cam,core_area_um2,1.34588e+06
 ldc_cam,die_area_um2,1.36101e+06
 ldc_cam,excepted_endpoints,0
 ldc_cam,exceptions,4
-ldc_cam,hold_slack_ns,0.091874
+ldc_cam,hold_slack_ns,0.104094
 ldc_cam,period_ns,6.45
-ldc_cam,power_mw,49.3936
-ldc_cam,setup_slack_ns,0.276269
-ldc_cam,synth_cells,26966
-ldc_cam,timed_endpoints,19746
-ldc_cam,wire_length_um,1.79395e+06
+ldc_cam,power_mw,38.7684
+ldc_cam,setup_slack_ns,0.374473
+ldc_cam,synth_cells,23913
+ldc_cam,timed_endpoints,19842
+ldc_cam,wire_length_um,1.68623e+06
 ldc_top,bench_cycles,14521
 ldc_top,bench_lane_rate_conflict_permille,435
 ldc_top,bench_lane_rate_latency100_permille,610
 ldc_top,bench_lane_rate_permille,607
 ldc_top,bench_r_util_permille,927
 ldc_top,bench_rready_low_cycles,8
-ldc_top,cell_area_um2,371538
+ldc_top,cell_area_um2,355024
 ldc_top,core_area_um2,3.63938e+06
 ldc_top,die_area_um2,6.5652e+06
-ldc_top,excepted_endpoints,1876
-ldc_top,exceptions,14
-ldc_top,hold_slack_ns,0.097104
+ldc_top,excepted_endpoints,1900
+ldc_top,exceptions,16
+ldc_top,hold_slack_ns,0.130506
 ldc_top,max_delays_ns,46.45
 ldc_top,period_ns,6.45
-ldc_top,power_mw,241.481
-ldc_top,setup_slack_ns,0.296725
-ldc_top,synth_cells,14732
-ldc_top,timed_endpoints,16728
-ldc_top,wire_length_um,2.12368e+06
+ldc_top,power_mw,185.168
+ldc_top,setup_slack_ns,0.217445
+ldc_top,synth_cells,13130
+ldc_top,timed_endpoints,16840
+ldc_top,wire_length_um,2.14319e+06
 ldc_top_eco,bench_cycles,14521
 ldc_top_eco,bench_lane_rate_conflict_permille,435
 ldc_top_eco,bench_lane_rate_latency100_permille,610
