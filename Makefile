@@ -23,6 +23,10 @@ STAMP := $(PYTHON) flow/lib/stamp.py
 TECH := $(BUILD)/tech/sg13g2.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
+# core_clk's period that synthesis and layout close at: the 170 MHz grade's,
+# whose layout also serves the 155 MHz grade (plan, Speed grades)
+FLOW_PERIOD := 5.88
+
 # A stamp whose output is gone is out of date, so that the stamp script runs
 # and makes the output again: $(call missing,FILES)
 missing = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
@@ -52,7 +56,7 @@ tech: $(BUILD)/tech/stamp
 # since the flow constraints source the functional ones.
 define block_flow
 $(1)_SDC_FILES := $$(sort $$($(1)_SDC) $$(wildcard $$(dir $$($(1)_SDC))$(1).*.sdc))
-$(1)_ENV := TECH_SETUP=$$(abspath $(TECH)) BLOCK=$(1) BLOCK_DIR=$$(abspath flow/$(1)) \
+$(1)_ENV := CORE_PERIOD=$(FLOW_PERIOD) TECH_SETUP=$$(abspath $(TECH)) BLOCK=$(1) BLOCK_DIR=$$(abspath flow/$(1)) \
   BLOCK_BUILD=$$(abspath $(BUILD)/$(1)) BLOCK_SDC=$$(abspath $$($(1)_SDC)) \
   BLOCK_NETLIST=$$(abspath $(BUILD)/$(1)/synth/$(1).v) FLOW_THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
 $(1)_COMMON := flow/lib/common.tcl flow/lib/stamp.py flow/$(1)/setup.tcl $$($(1)_SDC_FILES) $(LAYOUT_TOOL_FILES)
@@ -60,7 +64,7 @@ $(1)_COMMON := flow/lib/common.tcl flow/lib/stamp.py flow/$(1)/setup.tcl $$($(1)
 $(BUILD)/$(1)/stamps/synth: $(BUILD)/tech/stamp $$($(1)_RTL) $$($(1)_SDC_FILES) flow/lib/stamp.py $(SYNTH_TOOL_FILES)
 	@mkdir -p $$(@D) $(BUILD)/$(1)/synth
 	@test -n "$$($(1)_RTL)" || { echo "$(1): no RTL files"; exit 1; }
-	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --settings "$$($(1)_RTL)" "$$($(1)_MACROS)" \
+	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --settings "$$($(1)_RTL)" "$$($(1)_MACROS)" FLOW_PERIOD=$(FLOW_PERIOD) \
 	  --outputs $(BUILD)/$(1)/synth/$(1).v --log $(BUILD)/$(1)/logs/synth.log -- \
 	  env $$($(1)_ENV) SYNTH_TOP=$$($(1)_TOP) SYNTH_FILES="$$(abspath $$($(1)_RTL))" \
 	  SYNTH_MACROS="$$($(1)_MACROS)" SYNTH_SDC=$$(abspath $$($(1)_SDC)) \
@@ -77,7 +81,7 @@ endef
 define layout_stage
 $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/stamps/$(4) $(5) $$(addprefix flow/$(1)/,$(6)) $$($(1)_COMMON) \
     $$(call missing,$(BUILD)/$(1)/$(3).odb)
-	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --settings THREADS=$(THREADS) \
+	@$(STAMP) $$@ --inputs $$(filter-out FORCE,$$^) --settings THREADS=$(THREADS) FLOW_PERIOD=$(FLOW_PERIOD) \
 	  --outputs $(BUILD)/$(1)/$(3).odb --log $(BUILD)/$(1)/logs/$(2).log -- \
 	  env $$($(1)_ENV) $(LAYOUT) $(5)
 	@grep -h '^FLOW ' $(BUILD)/$(1)/logs/$(2).log || true

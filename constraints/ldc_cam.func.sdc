@@ -1,7 +1,14 @@
 # ldc_cam, functional mode
 
 # Clocks
-set core_period 6.45
+# core_clk's period is the mode's variable CORE_PERIOD: 6.45 ns for the 155 MHz
+# grade and 5.88 ns for the 170 MHz grade (plan, Speed grades). The flow
+# constraints set 5.88 ns, since one layout serves both grades.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 6.45
+}
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -1,5 +1,9 @@
 # ldc_top, flow constraints: the functional mode with scan_en and test_mode left free
 set ::ldc_test_inputs_free 1
+# The flow closes the layout at the 170 MHz grade's 5.88 ns, which serves both grades
+if {![info exists ::env(CORE_PERIOD)]} {
+    set ::env(CORE_PERIOD) 5.88
+}
 source [file join [file dirname [info script]] ldc_top.func.sdc]
 unset ::ldc_test_inputs_free
 

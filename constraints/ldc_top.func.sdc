@@ -1,7 +1,14 @@
 # ldc_top, functional mode
 
 # Clocks
-set core_period 6.45
+# core_clk's period is the mode's variable CORE_PERIOD: 6.45 ns for the 155 MHz
+# grade and 5.88 ns for the 170 MHz grade (plan, Speed grades). The flow
+# constraints set 5.88 ns, since one layout serves both grades.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 6.45
+}
 set cfg_period 20.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
@@ -45,7 +52,10 @@ set_output_delay {*}$core_outside -max 2.6 $axi_outputs
 set_output_delay {*}$core_outside -min 0.0 $axi_outputs
 
 # Pixel streams, east edge
-set pixel_budget [expr {0.65 * $core_period}]
+# The demosaic block's path across the die takes 4.2 ns, which does not shrink
+# with our clock, and the interface gives the outside at least 65% of the
+# period (4.19 ns at 6.45 ns).
+set pixel_budget [expr {max(4.2, 0.65 * $core_period)}]
 set pixel_inputs [get_ports pix* -filter "direction == input"]
 set pixel_outputs [get_ports pix* -filter "direction == output"]
 set_input_delay {*}$core_outside -max $pixel_budget $pixel_inputs
