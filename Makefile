@@ -322,6 +322,7 @@ ci:
 -include flow/ldc_top/top.mk
 -include scripts/dft/dft.mk
 -include scripts/checks/checks.mk
+-include scripts/checks/groups.mk
 -include scripts/checks/liberty.mk
 -include flow/handoff.mk
 -include tb/bench.mk
