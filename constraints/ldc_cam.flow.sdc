@@ -8,7 +8,11 @@ source [file join [file dirname [info script]] ldc_cam.func.sdc]
 unset ::ldc_test_inputs_free
 
 # Test inputs
-# Sign-off holds both at a constant, so they only need a buffer tree that settles
-# within a core_clk period.
+# Sign-off holds both at a constant in the functional mode. They change only
+# under the tester's 40 ns shift clock, which leaves them 16 ns inside at
+# either level (shift mode constraints), so the flow times them against that
+# rather than against a core_clk period. A negative input delay would set
+# their early arrival too, so the bound is a maximum delay.
 set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+set_max_delay 16.0 -from [get_ports {scan_en test_mode}]

@@ -15,6 +15,18 @@ create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# SRAM clock advance
+# The tree clocks each SRAM ahead of the registers that capture its read data
+# (plan, SRAM clock advance). Until the tree is built, the flow gives each
+# SRAM clock pin that advance as a negative latency, so that placement and
+# its repairs see the read and write budgets that the tree will give. With
+# propagated clocks the latency is not set.
+if {[info exists ::clock_tree_built] && !$::clock_tree_built && [info exists ::block(sram_clock_aims)]} {
+    dict for {sram advance} $::block(sram_clock_aims) {
+        set_clock_latency [expr {-$advance}] [get_pins $sram/A_CLK]
+    }
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

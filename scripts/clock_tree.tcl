@@ -1,8 +1,10 @@
 # Clock tree by branch on a finished layout: buffers, leaves and sinks of the
-# ungated tree and below the clock gates, with insertion delay and skew at the
-# slow corner on the layout's extraction
+# ungated tree and below the clock gates, with insertion delay and skew at
+# one corner on the layout's extraction, each SRAM's advance against its aim,
+# and the worst gating check
 
 source [file dirname [info script]]/../flow/lib/common.tcl
+source [file dirname [info script]]/../flow/lib/sram_clock.tcl
 
 if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
   error "CHECK_SPEF is not set or missing"
@@ -143,4 +145,19 @@ if {[llength $gate_pins]} {
   set worst [lindex $paths 0]
   puts [format "GATING worst setup slack %.3f ns of %d gates, at %s from %s" [get_property $worst slack] \
     [llength $gate_pins] [get_full_name [get_property $worst endpoint]] [get_full_name [get_property $worst startpoint]]]
+}
+
+# SRAM clock advance: each SRAM's clock against the mean clock of the
+# registers that capture its read data
+if {[info exists block(sram_clock_aims)]} {
+  dict for {name aim} $block(sram_clock_aims) {
+    set inst [$db_block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no SRAM $name"
+    }
+    lassign [flow::sram_clock_capture_arrival $inst] captures capture_arrival
+    set arrival [flow::sram_clock_arrival $name/A_CLK]
+    puts [format "SRAM %s corner %s arrival_ns %.3f captures %d at %.3f advance_ns %.3f aim_ns %.2f" \
+      $name $::env(FLOW_CORNER) $arrival $captures $capture_arrival [expr {$capture_arrival - $arrival}] $aim]
+  }
 }

@@ -105,9 +105,17 @@ set block(cts_cluster_size) 8
 set block(cts_cluster_diameter) 100
 set block(cts_max_skew) 0.15
 
-# SRAM clocks ahead of the registers that capture their read data, at the
-# slow corner, from the read and address budgets (plan, Timing budget)
-set block(sram_clock_advance) 0.20
+# SRAM clocks ahead of the registers that capture their read data, in ns at
+# the slow corner, each from its read and write budgets on the flow's reading
+# at 5.88 ns (plan, SRAM clock advance). The functional constraints give each
+# clock pin this advance as a negative latency until the tree is built.
+set block(sram_clock_aims) {
+  u_bank0.u_macro 0.70
+  u_bank1.u_macro 0.70
+  u_bank2.u_macro 0.70
+  u_bank3.u_macro 0.70
+  u_mesh.u_mesh_ram.u_macro 0.70
+}
 set block(sram_clock_buffer) sg13g2_buf_4
 set block(sram_clock_buffer_delay) 0.20
 set block(sram_clock_wire_delay) 0.0001

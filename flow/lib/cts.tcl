@@ -5,11 +5,11 @@ source [file dirname [info script]]/sram_clock.tcl
 flow::open_stage 6_place
 
 # SRAM clocks join the tree once it is built, ahead of their capture registers
-if {[info exists block(sram_clock_advance)]} {
+if {[info exists block(sram_clock_aims)]} {
   flow::sram_clock_detach
 }
 source $flow::block_dir/clock.tcl
-if {[info exists block(sram_clock_advance)]} {
+if {[info exists block(sram_clock_aims)]} {
   flow::sram_clock_attach
 }
 
@@ -26,7 +26,7 @@ repair_timing -hold -hold_margin [flow::hold_margin] {*}[flow::hold_repair_args]
 detailed_placement
 check_placement
 
-if {[info exists block(sram_clock_advance)]} {
+if {[info exists block(sram_clock_aims)]} {
   flow::sram_clock_report
 }
 report_clock_skew > $flow::reports/7_cts.skew.rpt

@@ -1,7 +1,7 @@
 # SRAM clock advance: the SRAMs' clock pins leave the clock net before the
 # tree is built, and each is driven afterwards by a buffer of its own from the
-# tree net whose arrival lies the block's advance ahead of the registers that
-# capture its read data (block(sram_clock_advance), ns at the slow corner).
+# tree net whose arrival lies the SRAM's aim ahead of the registers that
+# capture its read data (block(sram_clock_aims), ns at the slow corner).
 
 namespace eval flow {
   variable sram_clock_pins {}
@@ -159,7 +159,11 @@ proc flow::sram_clock_attach {} {
     lassign $item inst buffer pin_x pin_y delay
     set inst_name [$inst getName]
     lassign [flow::sram_clock_capture_arrival $inst] captures capture_arrival
-    set target [expr {$capture_arrival - $block(sram_clock_advance)}]
+    if {![dict exists $block(sram_clock_aims) $inst_name]} {
+      error "$inst_name: no aim in block(sram_clock_aims)"
+    }
+    set aim [dict get $block(sram_clock_aims) $inst_name]
+    set target [expr {$capture_arrival - $aim}]
     set candidates {}
     foreach tap [flow::sram_clock_taps $pin_x $pin_y] {
       lassign $tap net arrival distance
@@ -202,12 +206,14 @@ proc flow::sram_clock_attach {} {
 
 # Arrivals after placement and repair, for the stage's report
 proc flow::sram_clock_report {} {
+  global block
   variable sram_clock_pins
   foreach entry $sram_clock_pins {
     set inst [[ord::get_db_block] findInst [lindex $entry 0]]
     lassign [flow::sram_clock_capture_arrival $inst] captures capture_arrival
     set arrival [flow::sram_clock_arrival [$inst getName]/A_CLK]
-    puts [format "FLOW sram_clock %s arrival %.3f captures %d at %.3f advance %.3f" \
-      [$inst getName] $arrival $captures $capture_arrival [expr {$capture_arrival - $arrival}]]
+    puts [format "FLOW sram_clock %s arrival %.3f captures %d at %.3f advance %.3f aim %.2f" \
+      [$inst getName] $arrival $captures $capture_arrival [expr {$capture_arrival - $arrival}] \
+      [dict get $block(sram_clock_aims) [$inst getName]]]
   }
 }
