@@ -35,6 +35,7 @@
    "rtl/ldc_fetch.v",
    "rtl/ldc_fill.v",
    "rtl/ldc_out_slice.v",
+   "rtl/ldc_ready_mux.v",
    "rtl/ldc_retbuf.v",
    "rtl/ldc_rst_sync.v",
    "rtl/sram_256x64.v",
