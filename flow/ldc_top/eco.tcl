@@ -25,8 +25,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "FLOW eco buffered $added gated clock nets"
 
-# Partitions' registers against the band, and the port references again
+# Partitions' and output slices' registers against the band, and the port
+# references again
 set delayed [top::balance_partitions]
+incr delayed [top::balance_slices]
 puts "FLOW eco $delayed buffers ahead of the partitions' clock pins"
 if {$delayed} {
   detailed_placement

@@ -169,3 +169,61 @@ proc top::balance_partitions {} {
   }
   return $added
 }
+
+# Mean late clock arrival at the slow corner of one output slice's registers
+proc top::slice_arrival {slice} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[regexp "^g_slice\\\\?\\\[$slice\\\\?\\\]\\." [$inst getName]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no register of g_slice\[$slice\]"
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Buffers ahead of the clock leaves of each output slice until its registers
+# meet the band's mean arrival, less block(slice_clock_offset), or the next
+# buffer would overshoot. A slice's port budgets count from the mean, and the
+# tree clocks the slices at the band's east end early, which the ready
+# input's paths pay for.
+proc top::balance_slices {} {
+  global block
+  set added 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  for {set slice 0} {$slice < 4} {incr slice} {
+    for {set step 0} {$step < $block(slice_clock_buffers)} {incr step} {
+      set early [expr {[top::band_arrival] + $block(slice_clock_offset) - [top::slice_arrival $slice]}]
+      if {$early < $block(slice_clock_step) / 2.0} {
+        break
+      }
+      # Leaf nets of the slice's registers
+      set leaves {}
+      foreach pin [get_pins -hierarchical */CLK] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[regexp "^g_slice\\\\?\\\[$slice\\\\?\\\]\\." [[$iterm getInst] getName]]} {
+          dict set leaves [[$iterm getNet] getName] 1
+        }
+      }
+      foreach leaf [dict keys $leaves] {
+        set net [[ord::get_db_block] findNet $leaf]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set origin [[$iterm getInst] getLocation]
+          }
+        }
+        set location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]]
+        insert_buffer -net $leaf -buffer_cell $block(slice_clock_buffer) -location $location \
+          -buffer_name slice_clock_delay -net_name slice_clock_delay
+        incr added
+      }
+      estimate_parasitics -placement
+    }
+    puts [format "FLOW eco g_slice\[%d\] registers %+.3f ns against the band's mean, slow" $slice \
+      [expr {[top::slice_arrival $slice] - [top::band_arrival]}]]
+  }
+  return $added
+}

@@ -7,6 +7,7 @@ repair_tie_fanout -separation 1.0 [lindex $tech(tiehi) 0]/[lindex $tech(tiehi) 1
 repair_tie_fanout -separation 1.0 [lindex $tech(tielo) 0]/[lindex $tech(tielo) 1]
 
 buffer_ports
+source $flow::block_dir/ready_tree.tcl
 estimate_parasitics -placement
 repair_design {*}[flow::hook repair_design_args]
 detailed_placement

@@ -61,3 +61,44 @@ foreach sram [$db_block getInsts] {
   }
 }
 puts "FLOW regions $captured SRAM capture registers in $slots slots below their DOUT pins"
+
+# Output slices against their pins
+# Each pixel port has 1.68 ns inside at the 170 MHz grade, for the ready's
+# fanout into the slice's registers and for the data out to the pins, so
+# each slice stands in the strip beside its own pin group on the east edge.
+set core_box [$db_block getCoreArea]
+set slices 0
+for {set port 0} {$port < 4} {incr port} {
+  set low 1e12
+  set high -1e12
+  foreach bterm [$db_block getBTerms] {
+    if {![string match pix${port}_* [$bterm getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+  if {$high < $low} {
+    error "regions: no pin of pix${port}"
+  }
+  set margin [expr {round($block(slice_pin_margin) * $dbu)}]
+  set name slice_$port
+  set region [odb::dbRegion_create $db_block $name]
+  odb::dbBox_create $region [expr {[$core_box xMax] - round($block(slice_depth) * $dbu)}] \
+    [expr {$low - $margin}] [$core_box xMax] [expr {$high + $margin}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$db_block getInsts] {
+    # The database keeps the brackets of a flattened name escaped
+    if {[regexp "^g_slice\\\\?\\\[$port\\\\?\\\]\\." [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "regions: no instance of g_slice\[$port\]"
+  }
+  incr slices
+}
+puts "FLOW regions $slices output slices beside their pins"

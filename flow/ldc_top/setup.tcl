@@ -32,6 +32,14 @@ set block(retbuf_halo) 10.0
 # Region of each SRAM capture register below its DOUT pin
 set block(capture_width) 40.0
 set block(capture_depth) 30.24
+# Region of each output slice beside its pins on the east edge, half the gap
+# between pin groups above and below
+set block(slice_depth) 160.0
+set block(slice_pin_margin) 4.8
+# Fanout tree of each pixel ready input: one level of buffers, at most this
+# many loads on each
+set block(ready_leaves) 8
+set block(ready_buffer) sg13g2_buf_4
 
 # Pins
 # North edge: AXI, read data low half by the west SRAM and high half by the
@@ -151,9 +159,14 @@ set block(cts_cluster_size) 8
 set block(cts_cluster_diameter) 200
 set block(cts_max_skew) 0.15
 
-# SRAM clocks ahead of the registers that capture their read data, at the
-# slow corner, from the read and address budgets (plan, Timing budget)
-set block(sram_clock_advance) 0.20
+# SRAM clocks ahead of the registers that capture their read data, in ns at
+# the slow corner, each from its read and write budgets on the flow's reading
+# at 5.88 ns (plan, SRAM clock advance). The functional constraints give each
+# clock pin this advance as a negative latency until the tree is built.
+set block(sram_clock_aims) {
+  u_retbuf.u_retbuf_lo.u_macro 0.50
+  u_retbuf.u_retbuf_hi.u_macro 0.50
+}
 set block(sram_clock_buffer) sg13g2_buf_4
 set block(sram_clock_buffer_delay) 0.20
 set block(sram_clock_wire_delay) 0.0001
@@ -169,6 +182,14 @@ set block(partition_clock_buffer) sg13g2_buf_16
 set block(partition_clock_step) 0.10
 set block(partition_clock_buffers) 4
 set block(late_derate) 1.05
+# The same for each output slice's clock leaves
+set block(slice_clock_buffer) sg13g2_buf_4
+set block(slice_clock_step) 0.10
+set block(slice_clock_buffers) 4
+# Clocking the slices later than the band's mean trades the ready inputs'
+# setup against their hold, and the flow then spends it on hold buffers, so
+# they are clocked at the mean
+set block(slice_clock_offset) 0.0
 
 # Net delays at the RC corners: 0.95 x 0.88 early, 1.05 x 1.12 late
 set block(corner_net_derate) {0.836 1.176}

@@ -85,7 +85,7 @@ $(eval $(call layout_stage,ldc_top,gplace,4_gplace,pdn,flow/lib/gplace.tcl,regio
 $(eval $(call layout_stage,ldc_top,spares,4_spares,gplace,flow/lib/spare_cells.tcl,))
 $(BUILD)/ldc_top/stamps/spares: flow/lib/spares.tcl
 $(eval $(call layout_stage,ldc_top,stitch,5_stitch,spares,flow/lib/scan_stitch.tcl,))
-$(eval $(call layout_stage,ldc_top,place,6_place,stitch,flow/ldc_top/place.tcl,figures.tcl))
+$(eval $(call layout_stage,ldc_top,place,6_place,stitch,flow/ldc_top/place.tcl,figures.tcl ready_tree.tcl))
 $(eval $(call layout_stage,ldc_top,cts,7_cts,place,flow/lib/cts.tcl,clock.tcl eco.tcl figures.tcl))
 $(BUILD)/ldc_top/stamps/cts: flow/lib/sram_clock.tcl
 $(eval $(call layout_stage,ldc_top,grt,8_grt,cts,flow/ldc_top/grt.tcl,antenna.tcl figures.tcl))
