@@ -302,10 +302,11 @@ clean-ldc_cam:
 .PHONY: power-tables
 power-tables:
 	@mkdir -p $(BUILD)/signoff/power_tables
-	@for level in ldc_cam ldc_top; do \
-	  $(PYTHON) scripts/power_table.py $(BUILD)/signoff/$$level $(BUILD)/$$level/final/$$level.v \
-	    -o $(BUILD)/signoff/power_tables/$$level.rst --json $(BUILD)/signoff/power_tables/$$level.json || exit 1; \
-	  echo "PASS  power-tables $$level: $(BUILD)/signoff/power_tables/$$level.rst"; \
+	@for run in ldc_cam ldc_top ldc_cam_170 ldc_top_170; do \
+	  level=$${run%_170}; \
+	  $(PYTHON) scripts/power_table.py $(BUILD)/signoff/$$run $(BUILD)/$$level/final/$$level.v \
+	    -o $(BUILD)/signoff/power_tables/$$run.rst --json $(BUILD)/signoff/power_tables/$$run.json || exit 1; \
+	  echo "PASS  power-tables $$run: $(BUILD)/signoff/power_tables/$$run.rst"; \
 	done
 
 # Sign-off of both levels from the sources: RECORD=1 renews runs/signoff.csv,

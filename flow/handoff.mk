@@ -32,12 +32,12 @@ $(1)_HANDOFF_FILES := \
   $$($(1)_LAYOUT)/final/$(1).v=$(1).v \
   $$($(1)_LAYOUT)/views/$(1).supply.v=$(1).supply.v \
   $(foreach corner,slow typ fast,$$($(1)_LAYOUT)/rcx/$(1).$(corner).spef=$(1).$(corner).spef) \
-  $(foreach mode,func shift,constraints/$(1).$(mode).sdc=$(1).$(mode).sdc)
+  $(foreach mode,func func_170 shift,constraints/$(1).$(mode).sdc=$(1).$(mode).sdc)
 $(1)_HANDOFF_SOURCES := $$(sort $$(foreach file,$$($(1)_HANDOFF_FILES),$$(firstword $$(subst =, ,$$(file)))))
 $(1)_HANDOFF_NAMES := $$(foreach file,$$($(1)_HANDOFF_FILES),$$(lastword $$(subst =, ,$$(file)))) SHA256SUMS
 
 $(HANDOFF)/stamps/$(1): $$($(1)_LAYOUT)/stamps/gds $$(addprefix $$($(1)_LAYOUT)/stamps/views-,lef slow typ fast supply) \
-    $$($(1)_LAYOUT)/stamps/rcx constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+    $$($(1)_LAYOUT)/stamps/rcx constraints/$(1).func.sdc constraints/$(1).func_170.sdc constraints/$(1).shift.sdc \
     flow/lib/handoff.py flow/lib/stamp.py $$(call missing,$$(addprefix $(HANDOFF)/$(1)/,$$($(1)_HANDOFF_NAMES)))
 	@mkdir -p $$(@D)
 	@$(STAMP) $$@ --inputs flow/lib/handoff.py $$($(1)_HANDOFF_SOURCES) \
@@ -96,7 +96,7 @@ handoff: $(addprefix $(HANDOFF)/stamps/,$(HANDOFF_LEVELS) tech)
 # KLayout's Python. HANDOFF_CHECK_DIR names another hand-off folder to try
 # it on.
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
-HANDOFF_CHECK_PARTS := views func shift
+HANDOFF_CHECK_PARTS := views func func_170 shift
 HANDOFF_CHECK_LOGS := $(CHECKS_OUT)/handoff
 
 .PHONY: handoff-check

@@ -146,7 +146,7 @@ if {[catch {
       }
       lappend notes "slow, typ and fast models with the LEF's pins"
     }
-    func - shift {
+    func - func_170 - shift {
       # The netlist linked on the kit's cells and the handed-off views of
       # any partition, both extractions read, then the mode's constraints
       foreach file [list $level.v $level.slow.spef $level.fast.spef $level.$part.sdc] {

@@ -58,19 +58,27 @@ make THREADS="$THREADS" ANTENNA_THREADS=1 -j 2 ldc_cam-antenna-check ldc_top-ant
     >"$LOGS/antenna.log" 2>&1 &
 antenna_pid=$!
 
-# The sign-off command, one level at a time
+# The sign-off command, one configuration at a time: each level at the
+# 155 MHz and the 170 MHz grade, the partition first
 step signoff-ldc_cam level ldc_cam
+step signoff-ldc_cam_170 level ldc_cam_170
 step signoff-ldc_top level ldc_top
+step signoff-ldc_top_170 level ldc_top_170
 
-# Own checks
-step flat-timing make THREADS="$THREADS" flat-timing
+# Own checks; those that depend on the period or on a grade's sign-off run
+# run at both grades
+step grade-designs python3 scripts/grade_designs.py --check
+for grade in 155 170; do
+    step flat-timing-$grade make THREADS="$THREADS" GRADE=$grade flat-timing
+    step rc-agreement-$grade make THREADS="$THREADS" GRADE=$grade rc-agreement
+    step margin-check-$grade make THREADS="$THREADS" GRADE=$grade margin-check
+    step em-check-$grade make THREADS="$THREADS" GRADE=$grade em-check em-check-fault
+    step clock-tree-$grade make THREADS="$THREADS" GRADE=$grade clock-tree
+done
+step groups make THREADS="$THREADS" groups
 step liberty-check make THREADS="$THREADS" liberty-check
-step rc-agreement make THREADS="$THREADS" rc-agreement
 step bench-edges make THREADS="$THREADS" bench-edges
 step rc-correlation make THREADS="$THREADS" rc-correlation
-step margin-check make THREADS="$THREADS" margin-check
-step em-check make THREADS="$THREADS" em-check em-check-fault
-step clock-tree make THREADS="$THREADS" clock-tree
 step power-tables make THREADS="$THREADS" power-tables
 step ldc_cam-scan-sim make THREADS="$THREADS" ldc_cam-scan-sim
 step ldc_top-scan-sim make THREADS="$THREADS" ldc_top-scan-sim
@@ -98,17 +106,18 @@ step doc-tables make THREADS="$THREADS" doc-tables RUN="$(git rev-parse --short 
 
 # Release runs, with RELEASE=1
 if [ "$RELEASE" = 1 ]; then
-    step release-ldc_cam release ldc_cam
-    step release-ldc_top release ldc_top
+    for name in ldc_cam ldc_cam_170 ldc_top ldc_top_170; do
+        step release-$name release $name
+    done
 fi
 
 # Verdicts and the first lines of each result, for the run record
 {
-    for name in ldc_cam ldc_top; do
+    for name in ldc_cam ldc_cam_170 ldc_top ldc_top_170; do
         grep -E '^(PASS|FAIL|OPEN|SIGNOFF) ' "$LOGS/signoff-$name.log" || echo "signoff-$name: no verdict"
     done
     if [ "$RELEASE" = 1 ]; then
-        for name in ldc_cam ldc_top; do
+        for name in ldc_cam ldc_cam_170 ldc_top ldc_top_170; do
             grep -E '^SIGNOFF ' "$LOGS/release-$name.log" | sed 's/^/release: /' || echo "release-$name: no verdict"
         done
     fi

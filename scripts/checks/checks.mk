@@ -1,8 +1,15 @@
 # Checks of the finished layouts beyond sign-off, included by the Makefile
 
+# Speed grade of the checks that depend on core_clk's period or on a
+# sign-off run: GRADE=155 (6.45 ns, configurations LEVEL) or GRADE=170
+# (5.88 ns, configurations LEVEL_170). Each grade writes its own folder.
+GRADE ?= 155
+GRADE_PERIOD := $(if $(filter 155,$(GRADE)),6.45,$(if $(filter 170,$(GRADE)),5.88,$(error GRADE is 155 or 170, not $(GRADE))))
+GRADE_SUFFIX := $(if $(filter 170,$(GRADE)),_170)
+
 # Results on another top layout go beside it, so that a power grid log kept
 # from one layout never stands for another
-CHECKS_OUT ?= $(if $(TOP_OTHER_LAYOUT),$(TOP_LAYOUT)/checks,$(BUILD)/checks)
+CHECKS_OUT ?= $(if $(TOP_OTHER_LAYOUT),$(TOP_LAYOUT)/checks,$(BUILD)/checks)$(GRADE_SUFFIX)
 CHECKS_LEVELS := ldc_cam ldc_top
 CHECKS_MODES ?= func shift
 CHECKS_CORNERS ?= slow typ fast
@@ -27,10 +34,10 @@ ldc_top_CHECK_TECH := $(TOP_TECH)
 # (ldc_top for the release top).
 ldc_cam_LAYOUT := $(BUILD)/ldc_cam
 ldc_top_LAYOUT := $(TOP_LAYOUT)
-ldc_cam_LAYOUT_ENV = $(ldc_cam_ENV)
-ldc_top_LAYOUT_ENV = $(TOP_LAYOUT_ENV)
-ldc_cam_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/ldc_cam
-ldc_top_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(notdir $(TOP_LAYOUT))
+ldc_cam_LAYOUT_ENV = $(ldc_cam_ENV) CORE_PERIOD=$(GRADE_PERIOD)
+ldc_top_LAYOUT_ENV = $(TOP_LAYOUT_ENV) CORE_PERIOD=$(GRADE_PERIOD)
+ldc_cam_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/ldc_cam$(GRADE_SUFFIX)
+ldc_top_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(notdir $(TOP_LAYOUT))$(GRADE_SUFFIX)
 
 # Checks of one level: $(call level_checks,BLOCK)
 # They read the flow's OpenRCX extraction (make BLOCK-extract): the wire
@@ -42,7 +49,7 @@ $(1)_CHECK_LEF ?= $$(shell sed -n 's/^set tech(tech_lef) //p' $$($(1)_CHECK_TECH
 $(1)_CHECK_ENV := $$($(1)_LAYOUT_ENV) BLOCK_SDC=$$(abspath $(CHECKS_SDC_DIR)/$(1).func.sdc) FLOW_CORNER=slow
 $(1)_EM_ACTIVITY ?= $$($(1)_SIGNOFF_RUN)/activity/activity.tcl
 $(1)_EM_OUT ?= $(CHECKS_OUT)/$(1)
-$(1)_START_ENV := $$($(1)_ENV) BLOCK_SDC=$$(abspath $(CHECKS_SDC_DIR)/$(1).func.sdc) FLOW_CORNER=slow
+$(1)_START_ENV := $$($(1)_ENV) CORE_PERIOD=$(GRADE_PERIOD) BLOCK_SDC=$$(abspath $(CHECKS_SDC_DIR)/$(1).func.sdc) FLOW_CORNER=slow
 
 .PHONY: $(1)-rc-correlation $(1)-rcfit $(1)-margin-check $(1)-em-check $(1)-em-check-fault $(1)-rc-agreement
 $(1)-rc-correlation: $$($(1)_LAYOUT)/stamps/rcx
@@ -102,15 +109,18 @@ $(1)-em-check: $$($(1)_EM_OUT)/power_grid.log
 	  --signoff-report $$($(1)_SIGNOFF_RUN)/report.json --min-annotated $(EM_MIN_ANNOTATED) \
 	  --power-tolerance $(EM_POWER_TOLERANCE)
 
-# Clock tree by branch, with insertion delay and skew at the slow corner on
-# the layout's extraction; a report, judged by nothing
+# Clock tree by branch, with insertion delay and skew, the SRAMs' advance
+# and the worst gating check at the slow and the fast corner on the layout's
+# extraction; a report, judged by nothing
 .PHONY: $(1)-clock-tree
 $(1)-clock-tree: $$($(1)_LAYOUT)/stamps/rcx
 	@mkdir -p $(CHECKS_OUT)/$(1)
-	@env $$($(1)_CHECK_ENV) CHECK_SPEF=$$(abspath $$($(1)_CHECK_RCX_SLOW)) \
-	  $(LAYOUT) scripts/clock_tree.tcl > $(CHECKS_OUT)/$(1)/clock_tree.log 2>&1 \
-	  || { tail -3 $(CHECKS_OUT)/$(1)/clock_tree.log; echo "FAIL  clock-tree $(1): the session failed"; exit 1; }
-	@grep -E "^(TREE|GATING) " $(CHECKS_OUT)/$(1)/clock_tree.log | sed -E "s/^(TREE|GATING) /$(1) /"
+	@for corner in slow fast; do \
+	  env $$($(1)_CHECK_ENV) FLOW_CORNER=$$$$corner CHECK_SPEF=$$(abspath $$($(1)_LAYOUT)/rcx/$(1)).$$$$corner.spef \
+	    $(LAYOUT) scripts/clock_tree.tcl > $(CHECKS_OUT)/$(1)/clock_tree.$$$$corner.log 2>&1 \
+	    || { tail -3 $(CHECKS_OUT)/$(1)/clock_tree.$$$$corner.log; echo "FAIL  clock-tree $(1): the $$$$corner session failed"; exit 1; }; \
+	  grep -E "^(TREE|GATING|SRAM) " $(CHECKS_OUT)/$(1)/clock_tree.$$$$corner.log | sed -E "s/^(TREE|GATING|SRAM) /$(1) $$$$corner /"; \
+	done
 
 # The check on a copy of the activity with one line garbled, which must fail
 # on that line
@@ -160,7 +170,7 @@ flat-timing: $(BUILD)/ldc_cam/stamps/rcx $(TOP_LAYOUT)/stamps/rcx
 	for mode in $(CHECKS_MODES); do \
 	  for corner in $(CHECKS_CORNERS); do \
 	    log=$(CHECKS_OUT)/flat/$$mode.$$corner.log; \
-	    env TECH_SETUP=$(abspath $(TOP_TECH)) CHECK_TOP_DIR=$(abspath flow/ldc_top) CHECK_PART_DIR=$(abspath flow/ldc_cam) \
+	    env CORE_PERIOD=$(GRADE_PERIOD) TECH_SETUP=$(abspath $(TOP_TECH)) CHECK_TOP_DIR=$(abspath flow/ldc_top) CHECK_PART_DIR=$(abspath flow/ldc_cam) \
 	      CHECK_CORNER=$$corner CHECK_SDC=$(abspath $(CHECKS_SDC_DIR)/ldc_top.$$mode.sdc) \
 	      CHECK_TOP_NETLIST=$(abspath $(ldc_top_CHECK_NETLIST)) CHECK_TOP_SPEF=$(abspath $(FLAT_TOP_RCX)).$$corner.spef \
 	      CHECK_PART_NETLIST=$(abspath $(ldc_cam_CHECK_NETLIST)) CHECK_PART_SPEF=$(abspath $(FLAT_PART_RCX)).$$corner.spef \
@@ -169,7 +179,7 @@ flat-timing: $(BUILD)/ldc_cam/stamps/rcx $(TOP_LAYOUT)/stamps/rcx
 	  done; \
 	done; \
 	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "$$verdict  flat-timing ldc_top: modes $(CHECKS_MODES), corners $(CHECKS_CORNERS), logs in $(CHECKS_OUT)/flat"; \
+	echo "$$verdict  flat-timing ldc_top at $(GRADE_PERIOD) ns: modes $(CHECKS_MODES), corners $(CHECKS_CORNERS), logs in $(CHECKS_OUT)/flat"; \
 	exit $$status
 
 # Antennas by the kit's deck made stricter at run time (antenna_check.py),
