@@ -41,8 +41,11 @@ step model-cases python3 model/gen_cases.py --check
 step bench-edges make THREADS="$THREADS" bench-edges
 
 # Function checks on the sources
+step grade-designs python3 scripts/grade_designs.py --check
 signoff_step signoff-ldc_cam signoff/ldc_cam.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ldc_cam
 signoff_step signoff-ldc_top signoff/ldc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ldc_top
+signoff_step signoff-ldc_cam_170 signoff/ldc_cam_170.toml --only lock,design,bench --out build/signoff/ci_ldc_cam_170
+signoff_step signoff-ldc_top_170 signoff/ldc_top_170.toml --only lock,design,bench --out build/signoff/ci_ldc_top_170
 
 # Partition at full size, then the top on its views
 step ldc_cam-route make THREADS="$THREADS" ldc_cam-route
