@@ -18,9 +18,9 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 set_max_delay 16.0 -from [get_ports {scan_en test_mode}]
 
 # Output hold
-# The chip's reference is a register inside a partition, whose late arrival
-# at the fast corner carries the derate of the whole tree, and flat timing
-# found the outputs 0.05 ns short of the hold margin where the two means
-# met. The outputs are repaired for hold against 0.15 ns more, which costs
-# nothing, since each output leaves a register with over half a ns of setup.
-set_output_delay {*}$core_outside -min -0.15 [concat $axi_outputs $pixel_outputs $core_scan_out]
+# The chip's reference is the register nearest the mean of all registers,
+# the partitions' included. With the partitions balanced on their registers'
+# branch, flat timing read the outputs' hold within 0.01 ns of the top's own,
+# so they are repaired against 0.03 ns more. At 5.88 ns the outputs are
+# bound by this repair, whose delay costs setup almost three times over.
+set_output_delay {*}$core_outside -min -0.03 [concat $axi_outputs $pixel_outputs $core_scan_out]

@@ -107,8 +107,9 @@ proc top::report_latency {stage} {
 }
 
 # Late clock arrival at the slow corner: the band's registers against each
-# partition's registers (pin arrival plus the middle of the tree inside, late
-# as the constraints derate it)
+# partition's registers (pin arrival plus the tree inside to its latest sink,
+# late as the constraints derate it). The view's earliest sink is an SRAM,
+# clocked ahead of the registers by its advance, so it says nothing of them.
 proc top::band_arrival {} {
   global tech
   set band {}
@@ -131,8 +132,7 @@ proc top::partition_arrival {inst} {
   set view [flow::macro_view $block(partition_master) lib slow]
   set pin [get_pins $inst/$clock_pin]
   set slew [get_property $pin slew_max]
-  set inside [expr {([top::tree_delay $view $clock_pin min_clock_tree_path $slew] \
-    + [top::tree_delay $view $clock_pin max_clock_tree_path $slew]) / 2.0}]
+  set inside [top::tree_delay $view $clock_pin max_clock_tree_path $slew]
   expr {[get_property $pin arrival_max_rise] + $block(late_derate) * $inside}
 }
 
