@@ -125,6 +125,8 @@ set block(sram_clock_tolerance) 0.03
 
 # Margins in ns, on top of the kit's where larger
 set block(hold_margin) 0.10
-# Hold repairs aim 0.02 ns above the margin, so that sign-off keeps it: at
-# the SRAM input pins sign-off's extraction read 9 ps less than the flow
-set block(hold_repair_allowance) 0.02
+# Hold repairs aim 0.04 ns above the margin, so that sign-off and flat chip
+# timing keep it: at the SRAM input pins sign-off's extraction read 9 ps
+# less than the flow, and flat timing, with the top's tree ahead of the
+# clock pin, 0.02 ns less than the partition's own
+set block(hold_repair_allowance) 0.04
