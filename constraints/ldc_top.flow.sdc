@@ -24,3 +24,8 @@ set_max_delay 16.0 -from [get_ports {scan_en test_mode}]
 # so they are repaired against 0.03 ns more. At 5.88 ns the outputs are
 # bound by this repair, whose delay costs setup almost three times over.
 set_output_delay {*}$core_outside -min -0.03 [concat $axi_outputs $pixel_outputs $core_scan_out]
+
+# Input hold
+# Flat timing read the ready inputs' hold into the slices 0.01 ns below the
+# top's own at the fast corner, so they are repaired against 0.01 ns more.
+set_input_delay {*}$core_outside -min -0.01 $pixel_inputs
