@@ -7,8 +7,9 @@ fault: ordinary operation, limits and errors, and budgets. A second review
 later added the cases S1 to S4, a review of the source-error ECO of release
 1.2 the cases E1 to E4, a review of the spare-cell revision of release
 1.3 the cases SP1 to SP5, a review of the metal-only ECO of release 1.4
-the cases M1 to M3, and a review of the power recovery of release 1.5 the
-cases P1 to P5. Each row gives the failing case as it was
+the cases M1 to M3, a review of the power recovery of release 1.5 the
+cases P1 to P5, and a review of the 170 MHz speed grade of release 1.6 the
+cases G1 to G3. Each row gives the failing case as it was
 shown, the fix in the plan (the specification, Cacoxenite-LDC plan), and the
 test or run that covers it. Bench runs are named by their ``+test`` value.
 
@@ -350,3 +351,48 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
        its mux, and only ``skid_data`` is gated in the slices.
      - Sign-off's gating checks at the slow corner and the top's setup at
        slow.
+   * - G1
+     - The first budget of the 170 MHz grade took sign-off's readings alone.
+       The flow reads 0.11 to 0.18 ns less on the same register paths
+       (partition +0.256 against +0.374 ns at 6.45 ns), and flat chip timing
+       is lower still on the pixel ports (+0.107 ns, ``pix3_ready`` to a
+       slice's ``skid_data``), which the table left out. At 5.88 ns the ready
+       row at +0.02 ns in sign-off is -0.09 ns flat, and endpoints at +0.60
+       to +0.75 ns that the table left out land at -0.15 to +0.03 ns, so CI
+       and the own flat check fail on what sign-off passes.
+     - high
+     - Every row is budgeted on the lowest of sign-off, the flow and flat
+       timing, the flat path has its row, every endpoint under 0.75 ns at
+       6.45 ns is in scope, and the SRAM advance aims are set on the flow's
+       reading (plan, Speed grades).
+     - ``make groups`` on release 1.5 and on the release layouts, flat
+       timing at both periods, and sign-off of ``ldc_cam_170`` and
+       ``ldc_top_170``.
+   * - G2
+     - A gating check loses the full 0.57 ns at 5.88 ns: release 1.5's mesh
+       row gate goes from +0.554 to -0.016 ns against the partition tree
+       stage's 0.10 ns, and the return buffer's odd gate from +0.527 to
+       -0.043 ns against the top's 0.30 ns. Moving a gate among its flops
+       does not shrink the tree below it. The plan still described
+       ``skid_data`` as gated from ``pixN_ready``.
+     - high
+     - Every gate is listed with its check at both periods. A short gate
+       takes its enable a stage earlier where no transfer moves, or is split
+       by leaf cluster, or goes with its mux restored and its power counted.
+       No gate takes its enable from a pixel port, and the slices keep their
+       muxes.
+     - The gating checks of ``make groups`` and of the clock tree report at
+       both periods, and sign-off's setup items at both grades.
+   * - G3
+     - Before the tree the clocks are ideal and the SRAMs have no advance, so
+       the 416 bank and mesh-buffer read paths read about -0.32 ns at
+       placement against its +0.20 ns margin, and the return buffer's 96 at
+       -0.04 ns against the top's 0.40 ns. Placement repair then upsizes
+       around paths that it cannot mend and spends the power headroom.
+     - high
+     - Before the tree, the functional constraints give each SRAM clock pin a
+       latency of minus its aimed advance, dropped once the tree is built and
+       the constraints are read again with propagated clocks. Each SRAM's aim
+       is stated and its built advance reported on the extracted layout.
+     - The placement stage's report at 5.88 ns, the SRAM advance by SRAM in
+       the clock tree report, and the margin check at both periods.

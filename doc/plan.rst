@@ -78,7 +78,7 @@ Clocks and resets
      - period
      - logic
    * - ``core_clk``
-     - 6.45 ns
+     - 6.45 ns (155 MHz grade) or 5.88 ns (170 MHz grade)
      - partitions, fetch, return buffer, fill, decoder, output slices, the
        core side of both crossing FIFOs
    * - ``cfg_clk``
@@ -578,11 +578,11 @@ Timing budget at the slow corner
      - budget
      - plan
    * - SRAM DOUT
-     - clock to output 5.3 to 5.4 ns of 6.45
-     - DOUT goes straight into a register at the macro edge. From release
-       1.5 each SRAM's clock is tapped from the tree about 0.2 ns ahead of
-       the registers that capture its read data (Power on the workload);
-       release 1.4 had no advance.
+     - clock to output 5.3 to 5.4 ns of 6.45 (5.88 at the 170 MHz grade)
+     - DOUT goes straight into a register at the macro edge. Each SRAM's
+       clock is tapped from the tree ahead of the registers that capture its
+       read data, by an aim of its own from release 1.6 (Speed grades); 0.2
+       ns for all in release 1.5, none in release 1.4.
    * - SRAM inputs
      - address and data setup about -0.6 ns, enables +0.3 to +0.85 ns, hold up
        to 0.85 ns
@@ -590,14 +590,152 @@ Timing budget at the slow corner
        clock's advance. Hold is mended with delay cells, and the advance
        raises it.
    * - pixel ports
-     - 65% outside, about 2.25 ns inside
-     - outputs leave a flop of the output slice, ready enters one
+     - 4.2 ns or 65% of the period outside, whichever is more: 2.25 ns inside
+       at 6.45 ns and 1.68 ns at 5.88 ns
+     - outputs leave a flop of the output slice, and ready picks each slice
+       register's next value through one multiplexer (Speed grades)
    * - AXI ports
      - 2.6 ns outside, 3.85 inside
      - register slices on AR and R at the north edge
    * - configuration
      - 10 ns of 20
      - registered at the west edge
+
+Speed grades
+------------
+
+From release 1.6 one layout a level serves two grades. The flow closes both
+levels at the 170 MHz grade, ``core_clk`` at 5.88 ns, and each layout is
+signed off twice: as ``ldc_cam`` and ``ldc_top`` at 155 MHz (6.45 ns) under
+the limits of the 155 MHz grade, and as ``ldc_cam_170`` and ``ldc_top_170``
+under those of the 170 MHz grade. Each configuration has its own design
+description, whose ``core_clk`` sets the period at which the testbench and
+its power workload run, and the functional constraints take the period from
+the mode's variable ``CORE_PERIOD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 155 MHz grade
+     - 170 MHz grade
+   * - ``core_clk`` at the slow corner
+     - 6.45 ns
+     - 5.88 ns
+   * - pixel streams and ready, outside
+     - 65% of the period (4.19 ns; the constraints give 4.2 ns)
+     - 4.2 ns, since the demosaic block's path does not shrink with our clock
+   * - AXI, outside
+     - 2.6 ns
+     - 2.6 ns
+   * - power on the workload, typical corner
+     - 40.0 mW a partition, 200 mW the chip, workload at 6.45 ns
+     - 43.8 mW a partition, 219.0 mW the chip, workload at 5.88 ns
+   * - ``cfg_clk``, shift, hold margin, lane rate, outlines
+     - as before
+     - the same
+
+Every register path loses 0.57 ns at 5.88 ns, and a pixel port path 0.58 ns.
+Three readings of a path differ: sign-off's, the flow's (0.14 to 0.33 ns
+lower on register paths, since it times with the kit's newer cell Liberty,
+but only 0.02 to 0.03 ns lower on SRAM read data, which is the macro's own
+clock to output) and flat chip timing (lower again on the pixel ports, whose
+reference register is the chip's). Each path is budgeted on the lowest
+reading, and every endpoint under 0.75 ns at 6.45 ns is in scope. The record
+of the grade (runs, Speed grade of 170 MHz) lists release 1.5's endpoints by
+group on all three readings at both periods.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+An SRAM's read data comes out 5.3 to 5.6 ns after its clock at the slow
+corner, so its read paths only close at 5.88 ns if its clock comes earlier
+than the registers that capture the data. The advance is taken from the
+SRAM's input paths (address, data and enables), which are launched by
+registers on the ordinary tree. At 5.88 ns on the flow's reading, with
+release 1.5's 0.2 ns, the banks' read side stood at -0.09 to -0.19 ns and
+their input side at +0.22 to +0.83 ns, so each bank's aim sits where the
+two sides balance once placement has worked on the input side. The first
+layout with the aims below moved the input side to +1.1 to +1.8 ns and the
+read side to +0.10 ns, so the banks and the mesh buffer take 0.70 ns. The
+return buffer takes 0.50 ns: at 0.70 ns its read data needed 0.8 ns of hold
+delay at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - aim
+   * - ``u_bank0`` to ``u_bank3`` (partition)
+     - 0.70 ns
+   * - ``u_mesh.u_mesh_ram`` (partition)
+     - 0.70 ns
+   * - ``u_retbuf.u_retbuf_lo``, ``u_retbuf.u_retbuf_hi`` (top)
+     - 0.50 ns
+
+The aims stand in each level's settings (``block(sram_clock_aims)``). The
+SRAM clock pins leave the clock net before the tree is built, and each is
+then driven by a buffer of its own from the ungated tree net whose timed
+arrival comes nearest its aim ahead of the mean arrival of the registers
+that capture its read data. Until the tree is built, the functional
+constraints give each SRAM clock pin a latency of minus its aim, so that
+placement and its repairs see the budgets that the tree will deliver and
+spend nothing on read paths that no placement can mend. ``make
+LEVEL-clock-tree`` reports each SRAM's advance on the extraction at the slow
+and the fast corner against its aim. The tree's taps come in steps, so an
+advance can land 0.1 ns either side of its aim. At the fast corner the same
+branch gives about a third of the advance, which leaves the read paths ample
+hold and raises it at the SRAM inputs.
+
+The partition's timing view gives its earliest clock sink, now an SRAM, as
+its minimum clock tree path. The top balances each partition on its latest
+sink, the registers' branch, since the middle of the two would put the
+partitions' registers 0.35 ns early.
+
+Pixel ports
+~~~~~~~~~~~
+
+At 5.88 ns the pixel ports have 1.68 ns inside, 1.48 ns after uncertainty,
+both for ``pixN_ready`` into the slice registers and for the slice registers
+out to the pins. Each slice register's next value for a taking and for a
+stalling port is formed from registers and ``in_data`` alone, and
+``pixN_ready`` picks between the two through one multiplexer cell a bit
+(``ldc_ready_mux``), which synthesis cannot fold into the logic ahead of it.
+After the port's input buffer, the flow replaces the chains that synthesis
+put on the ready with one level of buffers, each over at most 8 selects, and
+leaves those nets untouched by repair, so that hold delay goes between the
+multiplexers and their registers. Each slice stands in a placement region of
+160 um beside its pin group, and buffers ahead of its clock leaves bring its
+registers to the band's mean arrival. The outputs leave a flop.
+
+Both directions are bound by hold as much as by setup: a port path pays the
+on-chip variation of about 2.4 ns of tree at the slow corner, and any hold
+delay that the fast corner needs costs almost three times as much at the
+slow one. The outputs are repaired for hold against 0.03 ns more than the
+flow's margin, since flat timing reads the outputs' hold within 0.01 ns of
+the top's own once the partitions are balanced on their registers.
+
+Gating at the grade
+~~~~~~~~~~~~~~~~~~~
+
+A gate is clocked early by the tree below it, so its gating check loses the
+full 0.57 ns at 5.88 ns. Each gate's check must keep the tree stage's margin
+at 5.88 ns (0.10 ns in the partition, 0.30 ns at the top). A gate that falls
+short takes its enable a stage earlier where that moves no transfer, or is
+split by leaf cluster. Where neither serves, the gate goes, its mux returns
+and its power counts against the goals. No gate takes its enable from a
+pixel port. The flow closes the gating checks at 5.88 ns like any other
+path, and the record lists every gate's check at both periods.
+
+Power at both grades
+~~~~~~~~~~~~~~~~~~~~
+
+A layout closed at 5.88 ns must still draw at most 40.0 mW a partition at
+155 MHz, and dynamic power scales with the clock, so the 170 MHz goals are
+the 155 MHz ones times 6.45/5.88, rounded down. Upsizing for the grade is
+spent with care, and the partition's hold repair aims 0.04 ns above the
+margin, since flat timing read the SRAM input pins 0.02 ns below the
+partition's own timing.
 
 DFT
 ---
@@ -837,9 +975,11 @@ rules are these:
   workload holds high, and lies on the top's worst paths, so it keeps its
   mux. So does ``skid_data``, whose enable follows the same port: gated, its
   gating check missed the stage margin in flat timing (-0.003 ns).
-- A gating change stays only where the top's mutant check keeps its bar. The
-  window planner's four state groups moved the top's draw onto a mutant that
-  no bench run catches, so they keep their muxes.
+- Release 1.5 kept a gating change only where the top's mutant check kept
+  its bar, and so left the window planner's four state groups with their
+  muxes. That rule is withdrawn from release 1.6: the design is not shaped
+  to keep a mutant out of the draw, and a survivor gets a better test or is
+  listed.
 
 A gated flop still draws power at its D pin while its clock rests low, so a
 group saves its clock power times the share of cycles in which it does not

@@ -177,3 +177,125 @@ Tables
 .. include:: speed-grade/release-1.5-ldc_cam.rst
 
 .. include:: speed-grade/release-1.5-ldc_top.rst
+
+Changes, each with its estimate and what the flow measured
+----------------------------------------------------------
+
+Unless said otherwise, a figure is the flow's reading at 5.88 ns at the slow
+corner after routing (``10_fill`` with the slow extraction), from layouts
+built at 4 threads while the changes went in, and flat figures come from the
+own flat check at 5.88 ns on those layouts. The release layouts are built at
+8 threads and differ from these by a few hundredths of a ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - change
+     - paths served
+     - estimate before
+     - measured
+   * - The flow closes at 5.88 ns, release 1.5's RTL and flow otherwise
+     - every path
+     - the groups of the table above at their 5.88 ns figure
+     - partition -0.167 ns (the 384 read paths into the kept quads, then
+       ``s1_x`` -0.01 ns), top -0.988 ns (the partitions' ``scan_en`` pins
+       -0.88 ns, the slices -0.41 ns)
+   * - ``scan_en`` and ``test_mode`` bounded by 16 ns, the shift mode's
+       inside budget, in the flow only
+     - the partitions' ``scan_en`` pins at the top (3.7 ns of their arcs)
+     - off the worst list; a negative input delay was tried first and also
+       set the early arrival (hold -9.9 ns), so it is a maximum delay
+     - off the worst list
+   * - SRAM advance by aim with the latency ahead of the tree (aims 0.5 ns)
+     - 416 bank and mesh-buffer read paths; the banks' input side
+     - read side +0.3 ns, input side -0.3 ns from the tree's advance alone
+     - read paths -0.19 -> +0.10 ns; the input side +0.22 -> +1.1 to +1.8
+       ns, since placement now saw it
+   * - aims 0.70 ns in the partition
+     - the same
+     - read paths +0.2 ns more, input side 0.2 ns less
+     - advance at the tree stage 0.56 to 0.75 ns, kept quads +0.10 ns (the
+       worst group moved to ``s1_x`` +0.07 ns); banks 2 and 3 found no tap
+       nearer than 0.56 ns
+   * - aims 0.70 ns at the top, tried and dropped
+     - the return buffer's 96 read paths
+     - +0.2 ns
+     - ``even_pair`` -0.35 ns: 0.8 ns of hold delay at the slow corner on
+       the read data; back to 0.50 ns, +0.06 to +0.09 ns
+   * - output slice with ``pixN_ready`` as the select of the last choice
+     - ``pixN_ready`` into ``out_data``, ``skid_data``, ``out_valid``,
+       ``in_ready``, ``skid_valid``
+     - 2 to 3 cells fewer between ready and a register
+     - with synthesis free to map it, -0.41 -> -0.15 ns; the ready still
+       passed inverter chains and an AOI
+   * - one kit multiplexer a bit, slices in regions beside their pins, the
+       ready's one-level tree (after a first tree that kept synthesis's
+       inverters and was repaired again, since its nets were marked by a
+       name that also fitted an instance)
+     - the same
+     - ready to register in four cells, about 0.65 ns
+     - slices -0.15 -> +0.01 ns, the pixel outputs -0.13 ns (hold delay on
+       them); slice 2 had stood 450 um from its pins
+   * - slice clocks brought to the band's mean
+     - the ready paths
+     - +0.3 ns on the ready, the same lost on the outputs
+     - the slices stood 0.26 to 0.39 ns early; at the mean both directions
+       within 0.1 ns of zero. 0.10 ns later than the mean was tried: the
+       ready paths lost 0.15 ns to hold delay, so the offset stays 0
+   * - partitions balanced on their registers' branch
+     - every top path to and from a partition, and the chip's reference for
+       the pixel ports
+     - the partitions' registers 0.35 ns nearer the band
+     - four delay buffers a partition went; flat setup at 5.88 ns -0.306 ->
+       -0.045 ns
+   * - outputs' extra hold repair 0.15 -> 0.03 ns
+     - pixel and AXI outputs
+     - about 0.3 ns of hold delay at the slow corner less
+     - flat setup -0.045 -> -0.015 ns; flat hold on the outputs 0.16 to
+       0.19 ns
+   * - fetch engine: row split with a carry flop, product from two partial
+       products
+     - ``row``, ``product``, ``start`` (see the fetch engine's commit)
+     - row leaves the near-critical list, product gains about 2 ns of logic
+     - row +0.21 -> +0.88 ns, product +0.22 -> +1.08 ns, the new partial
+       products +0.29 ns; flat setup -0.015 -> +0.053 ns
+   * - partition hold repair 0.04 ns above the margin
+     - the banks' data pins, which flat timing reads 0.02 ns below the
+       partition
+     - flat hold inside the partitions from +0.098 to about +0.12 ns
+     - +0.104 ns flat; 900 more cells in the partition, 39.02 mW at 155 MHz
+       (release 1.5: 38.77)
+   * - ready inputs' extra hold repair 0.01 ns (0.03 ns tried)
+     - ``pixN_ready`` into the slices, read 0.009 ns under the margin flat
+     - a few hundredths of a ns of setup
+     - at 0.03 ns: flat hold 0.117 ns, flat setup -0.169 ns; at 0.01 ns:
+       flat hold 0.090 ns, setup +0.015 ns. Sign-off of that layout:
+       ``ldc_top_170`` setup +0.056 ns, hold +0.131 ns
+
+Flat hold inside the partitions, and the driver without parasitics
+------------------------------------------------------------------
+
+Release 1.5's flat hold inside the partitions was +0.091 ns at the fast
+corner, at bank 1's address pins. On this release's layouts the worst flat
+hold inside a partition was at a bank's data pins, +0.098 ns with the
+partition's hold repair 0.02 ns above the margin, where the partition's own
+timing read +0.12 ns: the top's tree drives the partition's clock pin with
+another slew than the constraints' driver, and the early SRAM branch and the
+deep register branches answer it differently. With the repair 0.04 ns above
+the margin the flat figure is +0.104 ns.
+
+Release 1.5 had tried the same repair and found one driver without
+parasitics in ``u_cam3`` in flat timing. That layout was built again from
+release 1.5's commit with the one setting changed, and the flat check again
+named ``u_cam3/_19806_/Y``. The driver is an inverter on
+``g_lane[1].u_lane.c4_frac_a``, and its net's route starts with a patch
+rectangle at the driver's pin. In the flow's extraction of that net the
+driver's node has no resistor to the rest of the net, so the net is
+partially annotated, and the flat check counts a partially annotated
+driver as unannotated. Read partition by partition, the report names the
+net only in the partition read last, ``u_cam3``; the other three copies
+carry the same split net. Sign-off extracts the layout itself and was not
+affected. This release's layouts show no such net (0 drivers with loads
+unannotated in every flat run above), and the flat check fails on one if it
+comes back.
