@@ -16,3 +16,9 @@ unset ::ldc_test_inputs_free
 set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 set_max_delay 16.0 -from [get_ports {scan_en test_mode}]
+
+# Input hold
+# Sign-off takes the port reference at the fast corner from a register that
+# the flow's timing does not pick, and read pix_ready's hold 0.055 ns below
+# the flow's. The inputs are repaired against 0.05 ns more.
+set_input_delay {*}$core_outside -min -0.05 $port_inputs

@@ -26,6 +26,9 @@ set_max_delay 16.0 -from [get_ports {scan_en test_mode}]
 set_output_delay {*}$core_outside -min -0.03 [concat $axi_outputs $pixel_outputs $core_scan_out]
 
 # Input hold
-# Flat timing read the ready inputs' hold into the slices 0.01 ns below the
-# top's own at the fast corner, so they are repaired against 0.01 ns more.
-set_input_delay {*}$core_outside -min -0.01 $pixel_inputs
+# Flat timing read the ready inputs' hold into the slices up to 0.06 ns below
+# the top's own at the fast corner: the slices' clock comes over the band's
+# longest wires, whose delay shrinks less than the cells' from the slow corner
+# to the fast one, so the slices are clocked late against the chip's
+# reference there. The ready inputs are repaired against 0.05 ns more.
+set_input_delay {*}$core_outside -min -0.05 $pixel_inputs

@@ -199,9 +199,13 @@ set block(hold_margin) 0.10
 # Hold repairs aim 0.02 ns above the margin, so that sign-off keeps it: at
 # the SRAM input pins sign-off's extraction read 9 ps less than the flow
 set block(hold_repair_allowance) 0.02
-# Hold repair keeps this much setup slack. The pixel ready inputs fan out to
-# both output registers of a slice; their short paths need hold buffers, and
-# on the shared trunk those cost the long paths to the skid registers up to
-# 0.34 ns at the slow corner, while the fast corner's hold there ended 0.17 ns
-# over its margin.
-set block(hold_setup_margin) 0.25
+# Hold repair keeps setup slack down to this figure. Release 1.5 kept 0.25
+# ns, since hold buffers on the pixel ready's shared trunk cost the skid
+# registers' long paths. The ready's tree is now left to itself, and at 5.88
+# ns the ready paths read below zero at the routing stage's estimate, so any
+# setup margin left their hold unrepaired (0.05 to 0.09 ns in flat timing).
+# Hold is met first, down to 0.30 ns below zero at that estimate, which reads
+# about 0.2 ns under the extraction there: with no floor at all the ready
+# paths took 0.6 ns of hold delay and missed setup at 6.45 ns. At 5.88 ns the
+# ready paths' setup is the grade's open item.
+set block(hold_setup_margin) -0.30
