@@ -645,6 +645,39 @@ reading, and every endpoint under 0.75 ns at 6.45 ns is in scope. The record
 of the grade (runs, Speed grade of 170 MHz) lists release 1.5's endpoints by
 group on all three readings at both periods.
 
+The budget at 5.88 ns, at the slow corner after 0.2 ns of uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 5.88 ns
+     - plan
+   * - register to register
+     - 5.68 ns
+     - the flow closes here; the mesh rows, the planner's bounds and the
+       fetch engine's row and product are retimed inside their stages
+   * - SRAM DOUT
+     - clock to output 5.3 to 5.6 ns
+     - each SRAM clocked ahead by its aim (below)
+   * - SRAM inputs
+     - 5.68 ns less the aim
+     - placement sees the aim as a negative latency
+   * - pixel ports
+     - 1.48 ns inside
+     - one buffer level and one multiplexer from ready to a register; the
+       outputs leave a flop
+   * - partition ports
+     - 2.0 ns outside, 3.68 ns inside
+     - the outside keeps its 2.0 ns at both grades, so the inside gives up
+       the 0.57 ns
+   * - AXI ports
+     - 2.6 ns outside, 3.08 ns inside
+     - register slices at the north edge
+   * - gating checks
+     - the tree stage's margin, 0.10 ns (partition) and 0.30 ns (top)
+     - Gating at the grade
+
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 

@@ -354,3 +354,66 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `speed grade, release 1.5 at 5.88 ns <speed-grade.rst>`_
+     - both
+     - flow and flat timing of release 1.5's layouts at 5.88 ns
+     - -0.314 (partition), -0.471 (top, flat)
+     -
+     -
+     -
+     -
+     - as release 1.5
+   * - `speed grade, the flow at 5.88 ns <speed-grade.rst>`_
+     - ldc_cam
+     - route
+     - -0.167
+     - -36.42
+     - +0.120
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `speed grade, the flow at 5.88 ns <speed-grade.rst>`_
+     - ldc_top
+     - route
+     - -0.988
+     - -59.55
+     - +0.057
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `speed grade, SRAM aims 0.70 ns <speed-grade.rst>`_
+     - ldc_cam
+     - route
+     - +0.099
+     - 0
+     - +0.120
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `speed grade, slice multiplexers, ready tree, regions <speed-grade.rst>`_
+     - ldc_top
+     - route
+     - -0.091 (slices +0.01)
+     - -2.38
+     - +0.046
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `speed grade, partitions balanced on their registers <speed-grade.rst>`_
+     - ldc_top
+     - flat timing at 5.88 ns
+     - -0.045
+     - -0.228
+     - +0.104
+     -
+     -
+     - 2819.52 x 2328.48 um
+   * - `speed grade, hold first on the ready <speed-grade.rst>`_
+     - ldc_top
+     - sign-off --only slack at 5.88 ns
+     - -0.078
+     -
+     - +0.137
+     -
+     -
+     - 2819.52 x 2328.48 um
