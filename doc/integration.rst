@@ -58,7 +58,9 @@ one that writes the view into the level's build folder, from where
    * - timing model
      - ``BLOCK.slow.lib``, ``BLOCK.typ.lib``, ``BLOCK.fast.lib``
      - ``BLOCK-views``
-     - one a corner, each written in a session with only that corner loaded
+     - one a corner, each written in a session with only that corner
+       loaded; they serve both grades, since a timing model's arcs do not
+       depend on the period
      - Wire delays come from the extraction at the corner's RC (see
        Extraction). The models carry no power. In the top's model the
        partitions are their own models.
@@ -80,12 +82,15 @@ one that writes the view into the level's build folder, from where
      - Capacitance is the nominal extraction's times 1.12 and 0.88, and
        resistance is nominal at every corner (see Extraction).
    * - constraints
-     - ``BLOCK.func.sdc``, ``BLOCK.shift.sdc``
+     - ``BLOCK.func.sdc``, ``BLOCK.func_170.sdc``, ``BLOCK.shift.sdc``
      - none, copied from ``constraints/``
      - both, as sign-off reads them
-     - The partition's budget of 2.0 ns outside each port rests on the
-       plan's estimate of a buffered TopMetal1 run (plan, Partition port
-       budgets).
+     - ``BLOCK.func.sdc`` takes ``core_clk``'s period from the environment
+       variable ``CORE_PERIOD`` and is the 155 MHz grade's (6.45 ns)
+       without it; ``BLOCK.func_170.sdc`` sets 5.88 ns and reads it. The
+       partition's budget of 2.0 ns outside each port rests on the plan's
+       estimate of a buffered TopMetal1 run (plan, Partition port budgets)
+       and holds at both grades.
    * - technology set-up
      - ``tech/sg13g2.tcl``, ``tech/sg13g2_top.tcl``, ``tech/ldc_top.tcl``
      - ``tech``, and ``ldc_top-synth`` for the top's
@@ -239,8 +244,10 @@ Pixel interface
 ---------------
 
 Each camera's stream leaves a flop of the top's output slice, and
-``pixN_ready`` enters a flop, so the demosaic side has 65% of the 6.45 ns
-period outside, and we use the rest inside (about 2.25 ns at the slow corner).
+``pixN_ready`` reaches each slice register through one buffer level and one
+multiplexer. The demosaic side has 4.2 ns outside at both grades (65% of the
+155 MHz grade's 6.45 ns), and we use the rest inside: about 2.25 ns at 6.45
+ns and 1.68 ns at 5.88 ns at the slow corner.
 The pins are on the east edge, camera 0 northmost. From north to south each
 camera's group is ``pixN_valid``, ``pixN_ready``, ``pixN_sof``, ``pixN_eot``,
 then ``pixN_data[0]`` to ``pixN_data[23]``, and Pixel pin order gives every
@@ -257,7 +264,8 @@ each tile.
 Clocks, resets and test
 -----------------------
 
-``core_clk`` (6.45 ns) and ``cfg_clk`` (20 ns) are independent. Both resets
+``core_clk`` (6.45 ns at the 155 MHz grade, 5.88 ns at the 170 MHz grade,
+from one layout) and ``cfg_clk`` (20 ns) are independent. Both resets
 are asserted asynchronously and must stay low at least 160 ns (8 cycles of
 ``cfg_clk``), which also covers 16 cycles of ``core_clk``. ``core_rst_n`` is
 the AXI interface's ARESETn. In scan shift both clocks run at 40 ns with
