@@ -209,3 +209,9 @@ set block(hold_repair_allowance) 0.02
 # paths took 0.6 ns of hold delay and missed setup at 6.45 ns. At 5.88 ns the
 # ready paths' setup is the grade's open item.
 set block(hold_setup_margin) -0.30
+# Hold buffers trimmed after routing from late paths into the output slices
+# and out of the pixel ports whose hold has room (route_trim.tcl), counted at
+# 0.04 ns a buffer at the fast corner
+set block(trim_endpoints) {^(g_slice\[[0-3]\]\.u_slice\.|pix[0-3]_)}
+set block(trim_setup) 0.10
+set block(trim_cell_fast) 0.04

@@ -10,6 +10,13 @@ detailed_route -output_drc $drc_report
 # the router's report of violations up to date
 flow::hook routed $drc_report
 
+# Hold delay that the extracted routes show to be more than a late path
+# needs, where the block trims it
+if {[file exists $flow::block_dir/route_trim.tcl]} {
+  flow::extract 9_route
+  source $flow::block_dir/route_trim.tcl
+}
+
 # Saved ahead of extraction, which can drop the router's patches
 flow::save_stage 9_route
 flow::extract 9_route
