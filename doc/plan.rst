@@ -744,9 +744,17 @@ registers to the band's mean arrival. The outputs leave a flop.
 Both directions are bound by hold as much as by setup: a port path pays the
 on-chip variation of about 2.4 ns of tree at the slow corner, and any hold
 delay that the fast corner needs costs almost three times as much at the
-slow one. The outputs are repaired for hold against 0.03 ns more than the
-flow's margin, since flat timing reads the outputs' hold within 0.01 ns of
-the top's own once the partitions are balanced on their registers.
+slow one. Hold is met first, to the 0.10 ns port margin in flat timing. The
+outputs are repaired for hold against 0.03 ns more than the flow's margin,
+since flat timing reads the outputs' hold within 0.01 ns of the top's own
+once the partitions are balanced on their registers. The ready inputs are
+repaired against 0.05 ns more, since the slices' clock comes over the band's
+longest wires, whose delay shrinks less than the cells' at the fast corner,
+and the repair may take their setup down to 0.30 ns below zero at the global
+routes' estimate. That estimate is pessimistic on these paths, so after
+routing every pixel path with less than 0.10 ns of setup gives back the hold
+buffers next to its end that its hold can spare on the functional
+constraints, and the changed nets are routed again.
 
 Gating at the grade
 ~~~~~~~~~~~~~~~~~~~

@@ -272,6 +272,53 @@ own flat check at 5.88 ns on those layouts. The release layouts are built at
      - at 0.03 ns: flat hold 0.117 ns, flat setup -0.169 ns; at 0.01 ns:
        flat hold 0.090 ns, setup +0.015 ns. Sign-off of that layout:
        ``ldc_top_170`` setup +0.056 ns, hold +0.131 ns
+   * - the partition's RTL (planner, mesh rows, C3 to C7 and input gating)
+       and layouts at 8 threads
+     - partition register paths; power
+     - see the partition's commit
+     - partition sign-off at 5.88 ns (``--only slack``) setup +0.090 ns,
+       hold +0.086 ns at ``pix_ready``, whose port reference sign-off takes
+       from another register than the flow; top ``ldc_top_170`` -0.155 ns on
+       19 ready endpoints, flat hold 0.053 ns
+   * - partition inputs repaired against 0.05 ns more hold
+     - the partition's input ports
+     - hold at ``pix_ready`` over 0.10 ns in sign-off
+     - partition sign-off at 5.88 ns setup +0.121, hold +0.145 ns
+   * - hold first on the top's ready inputs: 0.05 ns more, repair's setup
+       floor from +0.25 to -0.30 ns at the global routes' estimate
+     - ``pixN_ready`` into the slices
+     - flat hold on the ready over 0.10 ns, setup at 5.88 ns given up
+     - with the floor at +0.25 ns hold repair never reached the ready paths
+       (flat 0.049 ns); with no floor they took 0.6 ns of delay and missed
+       at 6.45 ns too (-0.030 ns); at -0.30 ns flat timing at 6.45 ns
+       passed (setup +0.480, port hold +0.122 ns) and ``ldc_top_170`` missed
+       by 0.078 ns on 4 endpoints
+   * - tried and dropped: no hold repair on the global routes at the top;
+       the post-route repair's extra rounds and clock moves
+     - the same
+     - hold mended on the extracted routes alone, without the estimate's
+       pessimism
+     - ``ldc_top_170`` -0.150 ns on 57 endpoints; the extra rounds changed
+       nothing
+   * - hold delay trimmed after routing (flow/ldc_top/route_trim.tcl)
+     - pixel paths under 0.10 ns of setup whose end holds with room
+     - the 4 failing endpoints held 0.24 to 0.27 ns at the fast corner
+       flat, so two or three buffers each can go
+     - 31 buffers at 24 endpoints; ``ldc_top_170`` +0.080 ns setup, hold
+       +0.137 ns; flat timing at 5.88 ns +0.005 ns setup, port hold +0.116
+       ns; the pending row went
+   * - tried and dropped: the SRAM latency taken off when the tree is built,
+       and each SRAM's tap aimed at its earliest capture register
+     - the tree stage's view of the read paths, and the margin check
+     - the tree stage had kept the placement's latency on the SRAM clock
+       pins, so its repairs saw the read paths 0.58 ns better than they
+       were
+     - the partition's tree stage read +0.043 ns (was +0.381), its margin
+       check's tree gap +0.089 ns (within 0.10) but the placement gap -0.217
+       ns (outside 0.20); the partition's new views then gave a top whose
+       detailed route did not close (109 violations on TopMetal1 and
+       Metal5), twice, so both changes were taken back and the margin check
+       stays a miss
 
 Flat hold inside the partitions, and the driver without parasitics
 ------------------------------------------------------------------
