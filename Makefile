@@ -304,7 +304,8 @@ power-tables:
 	@mkdir -p $(BUILD)/signoff/power_tables
 	@for run in ldc_cam ldc_top ldc_cam_170 ldc_top_170; do \
 	  level=$${run%_170}; \
-	  $(PYTHON) scripts/power_table.py $(BUILD)/signoff/$$run $(BUILD)/$$level/final/$$level.v \
+	  partition=; [ $$level = ldc_top ] && partition="--partition ldc_cam=$(BUILD)/signoff/ldc_cam$${run#ldc_top}/report.json"; \
+	  $(PYTHON) scripts/power_table.py $(BUILD)/signoff/$$run $(BUILD)/$$level/final/$$level.v $$partition \
 	    -o $(BUILD)/signoff/power_tables/$$run.rst --json $(BUILD)/signoff/power_tables/$$run.json || exit 1; \
 	  echo "PASS  power-tables $$run: $(BUILD)/signoff/power_tables/$$run.rst"; \
 	done
