@@ -417,3 +417,48 @@ gives the cause, the fix and the figures before and after.
      -
      -
      - 2819.52 x 2328.48 um
+   * - `release 1.6 <release-1.6.rst>`_
+     - ldc_cam
+     - sign-off and release, PASS
+     - +0.691
+     - 0
+     - +0.145
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.6 <release-1.6.rst>`_
+     - ldc_cam_170
+     - sign-off and release, PASS
+     - +0.121
+     - 0
+     - +0.145
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.6 <release-1.6.rst>`_
+     - ldc_top
+     - sign-off and release, PASS
+     - +0.650
+     - 0
+     - +0.137
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `release 1.6 <release-1.6.rst>`_
+     - ldc_top_170
+     - sign-off and release, PASS
+     - +0.080
+     - 0
+     - +0.137
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `speed grade, hold trimmed after routing <speed-grade.rst>`_
+     - ldc_top
+     - sign-off --only slack at 5.88 ns
+     - +0.080
+     -
+     - +0.137
+     -
+     - 0
+     - 2819.52 x 2328.48 um

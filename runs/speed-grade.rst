@@ -10,8 +10,9 @@ Release 1.5 at 5.88 ns
 ----------------------
 
 The 170 MHz grade runs core_clk at 5.88 ns on the layouts of the 155 MHz
-grade. This record times release 1.5's layouts (commit ``969a146``, both
-levels from the release run's build folder) at 6.45 ns and again at 5.88 ns,
+grade. This record times release 1.5's layouts (both levels from the build
+folder of release 1.5's first release run, of ``6ebb90b``, whose DEF and GDS
+equal those of ``969a146``, the release) at 6.45 ns and again at 5.88 ns,
 and lists every setup endpoint with less than 0.75 ns of slack at 6.45 ns on
 any reading, grouped by register, together with the enable check of every
 clock gate. All figures are setup slack in ns at the slow corner in the
@@ -346,3 +347,97 @@ carry the same split net. Sign-off extracts the layout itself and was not
 affected. This release's layouts show no such net (0 drivers with loads
 unannotated in every flat run above), and the flat check fails on one if it
 comes back.
+
+Release 1.6 at both periods
+---------------------------
+
+The release run of ``58ba26d`` signed off both levels at both grades from one
+layout a level (run record, Release 1.6). Its endpoint groups (``make
+groups`` in the run, with sign-off's own runs at 5.88 ns as a third reading
+at that period):
+
+.. list-table:: Worst setup slack in ns at the slow corner, lowest reading
+   :header-rows: 1
+
+   * - level
+     - release 1.5 at 6.45 ns
+     - release 1.5 at 5.88 ns
+     - release 1.6 at 6.45 ns
+     - release 1.6 at 5.88 ns
+     - endpoints under 0.75 ns at 6.45 ns, 1.5 and 1.6
+   * - ldc_cam
+     - +0.256
+     - -0.314
+     - +0.654
+     - +0.084
+     - 644 and 24
+   * - ldc_top
+     - +0.099
+     - -0.471
+     - +0.555
+     - -0.015 (flow); sign-off +0.080, flat +0.005
+     - 521 and 235
+
+No clock gate is short at 5.88 ns at either level: the worst gating checks
+on the flow's extraction are +0.321 ns in the partition (the mesh row gate,
+margin 0.10 ns) and +0.697 ns at the top (the fetch engine's burst gate,
+margin 0.30 ns), +0.891 and +1.267 ns at 6.45 ns. The flow closes the gating
+checks like any other path, so no gate had to move its enable, split or go.
+
+SRAM advances on the extracted layout (``make clock-tree``), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - aim
+     - slow corner
+     - fast corner
+   * - ``u_bank0``
+     - 0.70
+     - 0.765
+     - 0.316
+   * - ``u_bank1``
+     - 0.70
+     - 0.680
+     - 0.292
+   * - ``u_bank2``
+     - 0.70
+     - 0.715
+     - 0.302
+   * - ``u_bank3``
+     - 0.70
+     - 0.626
+     - 0.297
+   * - ``u_mesh.u_mesh_ram``
+     - 0.70
+     - 0.699
+     - 0.291
+   * - ``u_retbuf.u_retbuf_lo``
+     - 0.50
+     - 0.515
+     - 0.212
+   * - ``u_retbuf.u_retbuf_hi``
+     - 0.50
+     - 0.567
+     - 0.243
+
+Power on the workload at the typical corner: the partition draws 34.49 mW
+at 6.45 ns (limit 40.0) and 37.80 mW at 5.88 ns (limit 43.8), the chip
+170.19 and 186.51 mW (limits 200 and 219.0); the workload at the grade runs
+at 5.8799 ns (goal at most 5.885 ns). Release 1.5 drew 38.77 and 185.17 mW at
+6.45 ns.
+
+What failed and what was not checked: the partition's stage margin check
+and the top's Metal4 wire fit failed in the release run and stay open
+(README, Open items). The lane products and the stepper's first stage were
+not retimed. The groups' third reading at 6.45 ns for release 1.5 is
+sign-off's; release 1.5 had no sign-off run at 5.88 ns. The power of each
+change was measured only where its record says so.
+
+Tables
+~~~~~~
+
+.. include:: speed-grade/release-1.6-ldc_cam.rst
+
+.. include:: speed-grade/release-1.6-ldc_top.rst
