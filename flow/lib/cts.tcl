@@ -15,6 +15,9 @@ if {[info exists block(sram_clock_aims)]} {
 
 # Port budgets in the SDC count from the tree once it is built
 flow::read_constraints propagated
+if {[info exists block(sram_clock_aims)]} {
+  flow::sram_clock_latency_off
+}
 estimate_parasitics -placement
 detailed_placement
 

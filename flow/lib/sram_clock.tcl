@@ -204,6 +204,35 @@ proc flow::sram_clock_attach {} {
   estimate_parasitics -placement
 }
 
+# The placement's negative latency on the SRAM clock pins stays in force when
+# the constraints are read again with propagated clocks, and would show the
+# tree stage's repairs read paths better by the aim. It is taken off here.
+proc flow::sram_clock_latency_off {} {
+  global block
+  dict for {sram aim} $block(sram_clock_aims) {
+    unset_clock_latency [get_pins $sram/A_CLK]
+  }
+  puts "FLOW sram_clock latency taken off [dict size $block(sram_clock_aims)] SRAM clock pins"
+}
+
+# Register at the end of an SRAM's worst read path, and its clock arrival
+proc flow::sram_clock_worst_capture {inst_name} {
+  set paths [find_timing_paths -from [get_cells $inst_name] -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    error "$inst_name: no timed path starts at it"
+  }
+  set path [lindex $paths 0]
+  set pin [get_property $path endpoint]
+  set register [get_full_name [get_cells -of_objects $pin]]
+  set clock_pin [get_pins -quiet $register/CLK]
+  if {[llength $clock_pin]} {
+    set arrival [format %.3f [flow::sram_clock_arrival $register/CLK]]
+  } else {
+    set arrival none
+  }
+  list [get_full_name $pin] $arrival [get_property $path slack]
+}
+
 # Arrivals after placement and repair, for the stage's report
 proc flow::sram_clock_report {} {
   global block
@@ -215,5 +244,8 @@ proc flow::sram_clock_report {} {
     puts [format "FLOW sram_clock %s arrival %.3f captures %d at %.3f advance %.3f aim %.2f" \
       [$inst getName] $arrival $captures $capture_arrival [expr {$capture_arrival - $arrival}] \
       [dict get $block(sram_clock_aims) [$inst getName]]]
+    lassign [flow::sram_clock_worst_capture [$inst getName]] endpoint endpoint_arrival slack
+    puts [format "FLOW sram_clock %s worst read path to %s, clock at %s, slack %.3f" \
+      [$inst getName] $endpoint $endpoint_arrival $slack]
   }
 }
