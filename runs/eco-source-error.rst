@@ -113,8 +113,9 @@ Trials
 Each of these was run on the working build, read in the reports, and changed
 before the next run.
 
-- laypnr's ``update_netlist`` with the synthesized netlist turned all 3,316
-  scan flops back into plain flops and took the hold buffers out. The ECO
+- The layout tool's netlist update (kept with the tools' notes) with the
+  synthesized netlist turned all 3,316 scan flops back into plain flops and
+  took the hold buffers out. The ECO
   edits the database itself instead.
 - The first equivalence runs failed. New flops whose outputs carried an
   ``eco_`` prefix were not paired with the RTL's registers (they now keep

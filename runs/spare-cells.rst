@@ -90,9 +90,10 @@ items (unmoved, inputs, outputs).
 What failed on the way
 ----------------------
 
-- laypnr takes ``FIRM`` and not ``FIXED`` as a placement state, and refuses a
-  connection to a net that is already ``dont_touch`` (ODB-0373). The stage
-  fixes its cells as ``FIRM`` and marks the tie nets after connecting them.
+- The layout tool takes ``FIRM`` and not ``FIXED`` as a placement state, and
+  refuses a connection to a net that is already ``dont_touch`` (its message is
+  kept with the tools' notes). The stage fixes its cells as ``FIRM`` and marks
+  the tie nets after connecting them.
 - On a grid of 10 um the three rows between the upper strip and the mesh
   buffer's keep-out held no grid point, so 15 registers there had no
   distance. The grid is now one row pitch (3.78 um).
@@ -100,9 +101,9 @@ What failed on the way
   from a module through their region. A module is now added at the furthest
   register while any register is over 230 um away (250 um less 20 um for
   legalisation).
-- The stage connected only pins of signal use, and laypnr reports the flops'
-  clock pin as a clock pin, so the 76 spare flops of the first layout had no
-  clock. Sign-off's structure check (undriven, 76 pins) and the final spare
+- The stage connected only pins of signal use, and the layout tool reports
+  the flops' clock pin as a clock pin, so the 76 spare flops of the first
+  layout had no clock. Sign-off's structure check (undriven, 76 pins) and the final spare
   check both failed on it; the stage now connects every pin that is not a
   supply.
 - The top's spare flops all took ``core_clk``, since no module's cluster has
