@@ -25,6 +25,14 @@ if {[info exists ::clock_tree_built] && !$::clock_tree_built && [info exists ::b
     }
 }
 
+# Clock skew before the tree
+# With ideal clocks the flow's placement sees none of the derates on the
+# tree's unshared branches, so until the tree is built the block's allowance
+# for them joins the setup uncertainty.
+if {[info exists ::clock_tree_built] && !$::clock_tree_built && [info exists ::block(pre_tree_skew)]} {
+    set_clock_uncertainty -setup [expr {0.2 + $::block(pre_tree_skew)}] [all_clocks]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

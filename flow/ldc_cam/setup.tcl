@@ -116,12 +116,36 @@ set block(sram_clock_aims) {
   u_bank3.u_macro 0.70
   u_mesh.u_mesh_ram.u_macro 0.70
 }
-set block(sram_clock_buffer) sg13g2_buf_4
+set block(sram_clock_buffers) {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 set block(sram_clock_buffer_delay) 0.20
 set block(sram_clock_wire_delay) 0.0001
-set block(sram_clock_reach) 500.0
-set block(sram_clock_tries) 12
-set block(sram_clock_tolerance) 0.03
+set block(sram_clock_reach) 900.0
+set block(sram_clock_near) 150.0
+set block(sram_clock_tries) 24
+set block(sram_clock_tolerance) 0.01
+set block(sram_clock_trim_masters) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set block(sram_clock_routed_tolerance) 0.02
+set block(sram_clock_trim_leads) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+# Net delays at the RC corners: 0.95 x 0.88 early, 1.05 x 1.12 late. The
+# margin check and sign-off time the slow corner on maximum RC, and the
+# routed repair worked on the nominal extraction, so the partition ended
+# 0.04 ns short there.
+set block(corner_net_derate) {0.836 1.176}
+
+# Before the tree the clocks are ideal, and the derates' 5% each way on the
+# tree's unshared branches, the SRAMs' early branches included, are missing
+# from every register path. The functional constraints add this allowance to
+# the setup uncertainty until the tree is built. Endpoints that no repair
+# touched between placement and the tree lost 0.18 to 0.22 ns there (mean by
+# class, with 0.10 ns already allowed), so it is 0.20 ns.
+set block(pre_tree_skew) 0.20
+
+# Setup margins after the tree, on top of the kit's. With the kit's 0.05
+# and 0 ns the extracted WNS ended at +0.001 ns at maximum RC, on a gated
+# stepper path that the later repairs had sized down to their margin.
+set block(setup_margin,grt) 0.10
+set block(setup_margin,route) 0.10
 
 # Margins in ns, on top of the kit's where larger
 set block(hold_margin) 0.10

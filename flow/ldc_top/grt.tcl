@@ -1,6 +1,7 @@
 # Stage: global route and repair of the top level, then the partitions' antenna diodes
 
 source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/../lib/sram_clock.tcl
 source $flow::block_dir/antenna.tcl
 flow::open_stage 7_cts propagated
 
@@ -11,6 +12,7 @@ puts "FLOW 8_grt opened [top::channel_rows_open] placement blockages"
 
 global_route -congestion_report_file $flow::reports/8_grt.congestion.rpt
 estimate_parasitics -global_routing
+flow::sram_clock_trim
 repair_design {*}[flow::hook repair_design_args]
 repair_timing -setup -setup_margin [flow::setup_margin grt]
 repair_timing -hold -hold_margin [flow::hold_margin] {*}[flow::hold_repair_args]

@@ -167,12 +167,16 @@ set block(sram_clock_aims) {
   u_retbuf.u_retbuf_lo.u_macro 0.50
   u_retbuf.u_retbuf_hi.u_macro 0.50
 }
-set block(sram_clock_buffer) sg13g2_buf_4
+set block(sram_clock_buffers) {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
 set block(sram_clock_buffer_delay) 0.20
 set block(sram_clock_wire_delay) 0.0001
 set block(sram_clock_reach) 500.0
+set block(sram_clock_near) 150.0
 set block(sram_clock_tries) 12
-set block(sram_clock_tolerance) 0.03
+set block(sram_clock_tolerance) 0.01
+set block(sram_clock_trim_masters) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set block(sram_clock_routed_tolerance) 0.02
+set block(sram_clock_trim_leads) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 # The tree builder balances the band against each partition's tree inside
 # only roughly, and can leave the partitions' mean register a tenth of a ns
 # or more before the band's. Buffers at the driver of each partition's clock

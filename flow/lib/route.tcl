@@ -10,6 +10,13 @@ detailed_route -output_drc $drc_report
 # the router's report of violations up to date
 flow::hook routed $drc_report
 
+# SRAM clock advance on the extracted routes
+if {[info exists block(sram_clock_aims)]} {
+  source [file dirname [info script]]/sram_clock.tcl
+  flow::extract 9_route
+  flow::sram_clock_routed_trim $flow::build/9_route.spef $drc_report
+}
+
 # Hold delay that the extracted routes show to be more than a late path
 # needs, where the block trims it
 if {[file exists $flow::block_dir/route_trim.tcl]} {
