@@ -155,8 +155,12 @@ $(1)-gds: $(BUILD)/$(1)/stamps/gds
 endef
 
 # Checks of a routed block: $(call block_checks,BLOCK)
-# BLOCK_PLACED_DEF, _CHECK_DEF, _CHECK_SPEF, _CHECK_DRC and _CHECK_NETLIST
-# name other files, to try a check on them.
+# BLOCK_PLACED_DEF, _CHECK_DEF, _CHECK_SPEF_SLOW, _CHECK_SPEF_FAST, _CHECK_DRC
+# and _CHECK_NETLIST name other files, to try a check on them.
+# The flow check times the slow corner on _CHECK_SPEF_SLOW (maximum RC) and
+# the fast one on _CHECK_SPEF_FAST (minimum RC). Both default to the rcx
+# folder beside the checked DEF's final folder, so that another layout is
+# timed on its own extraction. A DEF elsewhere needs both named.
 # Items of the flow check stay open while signoff/pending lists them under
 # BLOCK_flow_CLASS or BLOCK_flow_CLASS_MODE (classes: macros supply unrouted
 # drc unmatched unconstrained setup hold).
@@ -164,7 +168,8 @@ define block_checks
 $(1)_PLACED_DEF ?= $(BUILD)/$(1)/6_place.def
 $(1)_CHECK_DEF ?= $(BUILD)/$(1)/final/$(1).def
 $(1)_CHECK_NETLIST ?= $(BUILD)/$(1)/final/$(1).v
-$(1)_CHECK_SPEF ?= $(BUILD)/$(1)/10_fill.spef
+$(1)_CHECK_SPEF_SLOW ?= $$(patsubst %/final/$(1).def,%/rcx/$(1).slow.spef,$$(filter %/final/$(1).def,$$($(1)_CHECK_DEF)))
+$(1)_CHECK_SPEF_FAST ?= $$(patsubst %/final/$(1).def,%/rcx/$(1).fast.spef,$$(filter %/final/$(1).def,$$($(1)_CHECK_DEF)))
 $(1)_CHECK_DRC ?= $(BUILD)/$(1)/reports/9_route.drc.rpt
 $(1)_MODES ?= func shift
 
@@ -172,11 +177,13 @@ $(1)_MODES ?= func shift
 $(1)-early: $(BUILD)/$(1)/stamps/place
 	$(SIGNOFF) run -j $(THREADS) signoff/$(1).toml --early $$($(1)_PLACED_DEF)
 
-$(1)-flow-check: $(BUILD)/$(1)/stamps/fill
+$(1)-flow-check: $(BUILD)/$(1)/stamps/rcx
+	@mkdir -p $(BUILD)/$(1)/logs
 	@status=0; \
 	for part in layout $$($(1)_MODES); do \
 	  env $$($(1)_ENV) CHECK_BLOCK_DIR=$$(abspath flow/$(1)) CHECK_PART=$$$$part CHECK_KEY=$(1)_flow \
-	    CHECK_DEF=$$(abspath $$($(1)_CHECK_DEF)) CHECK_SPEF=$$(abspath $$($(1)_CHECK_SPEF)) \
+	    CHECK_DEF=$$(abspath $$($(1)_CHECK_DEF)) \
+	    CHECK_SPEF_SLOW=$$(abspath $$($(1)_CHECK_SPEF_SLOW)) CHECK_SPEF_FAST=$$(abspath $$($(1)_CHECK_SPEF_FAST)) \
 	    CHECK_DRC=$$(abspath $$($(1)_CHECK_DRC)) CHECK_SDC=$$(abspath $$(dir $$($(1)_SDC))$(1).$$$$part.sdc) \
 	    CHECK_PENDING=$$(abspath signoff/pending) \
 	    $(OPENROAD_RUN) scripts/flow_check.tcl > $(BUILD)/$(1)/logs/flow_check.$$$$part.log 2>&1; \

@@ -57,6 +57,7 @@ step ldc_cam-equivalence make THREADS="$THREADS" ldc_cam-equivalence
 step ldc_cam-check-spares make THREADS="$THREADS" ldc_cam-check-spares ldc_cam-check-spares-fault
 
 step ldc_top-route make THREADS="$THREADS" ldc_top-route
+step ldc_top-extract make THREADS="$THREADS" ldc_top-extract
 step ldc_top-flow-check make THREADS="$THREADS" ldc_top-flow-check
 step ldc_top-check-floorplan make THREADS="$THREADS" ldc_top-check-floorplan
 step ldc_top-early make THREADS="$THREADS" ldc_top-early

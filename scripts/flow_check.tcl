@@ -22,8 +22,8 @@ if {$part eq "layout"} {
   }
   lappend inputs $::env(CHECK_DRC)
 } else {
-  foreach name {CHECK_SDC CHECK_SPEF} {
-    if {![info exists ::env($name)]} {
+  foreach name {CHECK_SDC CHECK_SPEF_SLOW CHECK_SPEF_FAST} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
       fail_run "$name is not set"
     }
     lappend inputs $::env($name)
@@ -221,8 +221,27 @@ if {$part eq "layout"} {
   finish
 }
 
-# Timing of one mode: constraints, then slack at each corner
+# Timing of one mode: the slow corner on the extraction at maximum RC and the
+# fast corner on the one at minimum RC. The parasitics are read ahead of the
+# constraints, whose port budgets pick the register at the mean clock arrival,
+# and again after them, since the timer keeps the nets it reduced while the
+# constraints were read.
+proc read_parasitics {corners} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(CHECK_SPEF_[string toupper $corner])
+  }
+}
+
+proc worst_endpoint {side corner} {
+  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return "no path"
+  }
+  return [get_full_name [[lindex $ends 0] pin]]
+}
+
 if {[catch {
+  read_parasitics $corners
   set ::clock_tree_built 1
   utl::teeStringBegin
   set read_failed [catch {read_sdc $::env(CHECK_SDC)} read_message]
@@ -231,9 +250,7 @@ if {[catch {
     error "reading $::env(CHECK_SDC): $read_message"
   }
   set_propagated_clock [all_clocks]
-  foreach corner $corners {
-    read_spef -corner $corner $::env(CHECK_SPEF)
-  }
+  read_parasitics $corners
   set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_text]
   set first [lindex [regexp -inline -line {^\[WARNING STA-\d+\].*not found.*$} $sdc_text] 0]
   check unmatched "unmatched $part" [expr {$unmatched == 0}] \
@@ -250,8 +267,11 @@ if {[catch {
     set setup [sta::worst_slack -max -corner $corner]
     set tns [sta::total_negative_slack -max -corner $corner]
     set hold [sta::worst_slack -min -corner $corner]
-    check setup "setup $part $corner" [expr {$setup >= 0.0}] [format "worst %.3f ns, total %.3f ns" $setup $tns]
-    check hold "hold $part $corner" [expr {$hold >= 0.0}] [format "worst %.3f ns" $hold]
+    set spef [file tail $::env(CHECK_SPEF_[string toupper $corner])]
+    check setup "setup $part $corner" [expr {$setup >= 0.0}] \
+      [format "worst %.3f ns at %s, total %.3f ns, on %s" $setup [worst_endpoint max $corner] $tns $spef]
+    check hold "hold $part $corner" [expr {$hold >= 0.0}] \
+      [format "worst %.3f ns at %s, on %s" $hold [worst_endpoint min $corner] $spef]
   }
 } message]} {
   fail_run "checking: $message"

@@ -18,7 +18,6 @@ TOP_OTHER_LAYOUT := $(filter-out $(abspath $(BUILD)/ldc_top),$(abspath $(TOP_LAY
 TOP_LAYOUT_ENV = $(subst BLOCK_BUILD=$(abspath $(BUILD)/ldc_top),BLOCK_BUILD=$(abspath $(TOP_LAYOUT)),$(ldc_top_ENV))
 ldc_top_CHECK_DEF ?= $(TOP_LAYOUT)/final/ldc_top.def
 ldc_top_CHECK_NETLIST ?= $(TOP_LAYOUT)/final/ldc_top.v
-ldc_top_CHECK_SPEF ?= $(TOP_LAYOUT)/10_fill.spef
 ldc_top_CHECK_DRC ?= $(TOP_LAYOUT)/reports/9_route.drc.rpt
 
 # The floorplan check reads the placed top. An ECO's layout keeps no
