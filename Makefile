@@ -334,6 +334,7 @@ ci:
 -include scripts/dft/dft.mk
 -include scripts/checks/checks.mk
 -include scripts/checks/groups.mk
+-include scripts/checks/classes.mk
 -include scripts/checks/liberty.mk
 -include flow/handoff.mk
 -include tb/bench.mk
