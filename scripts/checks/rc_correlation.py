@@ -69,7 +69,7 @@ def main():
         wire_r, wire_c = tech["wire_rc"][kind]
         dominant = max(layers, key=lambda l: lengths[l])
         rows.setdefault(dominant, []).append((layer_c / capacitance, layer_r / resistance,
-                                              total * wire_c / capacitance, total * wire_r / resistance))
+                                              total * wire_c / capacitance, total * wire_r / resistance, kind))
     if missing:
         fail(f"{missing} routed nets over {args.min_length:g} um are missing from {args.spef}")
     if not rows:
@@ -93,8 +93,14 @@ def main():
                 failures.append(f"{layer} layer_rc C {100 * (medians[0] - 1):+.1f}%")
             if abs(medians[1] - 1) * 100 > args.r_limit:
                 failures.append(f"{layer} layer_rc R {100 * (medians[1] - 1):+.1f}%")
-    # The placement estimate has one value for every layer, so it is judged on all nets together
+    # The placement estimate has one value for every layer, so it is judged on
+    # all signal nets together. The estimator prices clock nets by the layers
+    # that they will take, so their set_wire_rc -clock value is never used.
     overall = print_row("all", everything)
+    signal = [row for row in everything if row[4] == "signal"]
+    if not signal:
+        fail(f"no signal net is longer than {args.min_length:g} um")
+    overall[2:4] = print_row("signal", signal, "  judged for the placement estimate")[2:4]
     if abs(overall[2] - 1) * 100 > args.c_limit:
         failures.append(f"wire_rc C {100 * (overall[2] - 1):+.1f}%")
     if abs(overall[3] - 1) * 100 > args.r_limit:
@@ -105,7 +111,7 @@ def main():
     verdict = "FAIL" if failures else "PASS"
     detail = ", ".join(failures) if failures else \
         f"{checked} layers within C {args.c_limit:g}% and R {args.r_limit:g}%, wire_rc C {overall[2]:.3f} R {overall[3]:.3f}"
-    print(f"{verdict}  rc-correlation {args.level}: {len(everything)} nets, {detail}")
+    print(f"{verdict}  rc-correlation {args.level}: {len(everything)} nets ({len(signal)} signal), {detail}")
     return 1 if failures else 0
 
 
