@@ -21,9 +21,12 @@ set_max_delay 16.0 -from [get_ports {scan_en test_mode}]
 # The chip's reference is the register nearest the mean of all registers,
 # the partitions' included. With the partitions balanced on their registers'
 # branch, flat timing read the outputs' hold within 0.01 ns of the top's own,
-# so they are repaired against 0.03 ns more. At 5.88 ns the outputs are
-# bound by this repair, whose delay costs setup almost three times over.
-set_output_delay {*}$core_outside -min -0.03 [concat $axi_outputs $pixel_outputs $core_scan_out]
+# so they are repaired against 0.03 ns more. At 5.88 ns the pixel outputs
+# are bound by this repair, whose delay costs setup almost three times over.
+# The AXI outputs have over 1.6 ns of setup and read 0.077 ns of flat hold
+# with 0.03 ns more, so they take 0.06 ns more.
+set_output_delay {*}$core_outside -min -0.03 [concat $pixel_outputs $core_scan_out]
+set_output_delay {*}$core_outside -min -0.06 $axi_outputs
 
 # Input hold
 # Flat timing read the ready inputs' hold into the slices up to 0.06 ns below

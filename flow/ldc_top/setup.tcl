@@ -208,11 +208,12 @@ set block(hold_repair_allowance) 0.02
 # registers' long paths. The ready's tree is now left to itself, and at 5.88
 # ns the ready paths read below zero at the routing stage's estimate, so any
 # setup margin left their hold unrepaired (0.05 to 0.09 ns in flat timing).
-# Hold is met first, down to 0.30 ns below zero at that estimate, which reads
-# about 0.2 ns under the extraction there: with no floor at all the ready
-# paths took 0.6 ns of hold delay and missed setup at 6.45 ns. At 5.88 ns the
-# ready paths' setup is the grade's open item.
-set block(hold_setup_margin) -0.30
+# Hold is met first, down to 0.20 ns below zero at that estimate, which reads
+# about 0.2 ns under the extraction there. At 0.30 ns the tree stage's WNS
+# sat on these paths 0.34 ns under the extraction, outside the stage's 0.30
+# ns margin; with no floor at all the ready paths took 0.6 ns of hold delay
+# and missed setup at 6.45 ns.
+set block(hold_setup_margin) -0.20
 # Hold buffers trimmed after routing from late paths into the output slices
 # and out of the pixel ports whose hold has room (route_trim.tcl), counted at
 # 0.04 ns a buffer at the fast corner
