@@ -297,6 +297,54 @@ CASES = {
 TIMED = ("edges", "sweep")
 
 
+# second case root, which the extra bench of the partition's sign-off reads
+# under the names that its tests load
+
+EXTRA_ROOT = "extra"
+
+
+def extra_tiles():
+    # In one tile row of each camera the upper nodes lie 1/16 pixel above
+    # row 4m + 1 and the lower nodes exactly on it. The box then starts on
+    # the quad row pair above, which the odd rows' taps need, and the
+    # planner must order the corners of a step of 1 as a < b.
+    designs = ((0, 0, lambda x: x, (79 / 16, 5.0, 20.0)),
+               (1, 1, lambda x: 0.9 * x + 3, (2.0, 143 / 16, 9.0)),
+               (2, 2, lambda x: 0.95 * x + 1, (207 / 16, 13.0, 30.0)),
+               (3, 3, lambda x: 0.8 * x + 6, (1.0, 79 / 16, 5.0)))
+    cameras = []
+    for index, (cfa, tile, across, rows) in enumerate(designs):
+        down = piecewise([(16 * j, y) for j, y in enumerate(rows)])
+        mapping = lambda x, y, across=across, down=down: (across(x), down(y))
+        cameras.append(camera(64, 32, cfa, tile, mesh_from(64, 32, mapping), index))
+    return cameras, 1
+
+
+def extra_edges():
+    # One tile row each, timed. Squeezed in x, the two lanes of a group read
+    # different words of one bank, so the last group of a tile often waits
+    # in C2 while C1 is empty and the next tile's first group stands in S2.
+    # That group must enter C1 in the same cycle.
+    designs = ((0, 3, ((0, 3), (16, 25), (64, 59)), 0.75, 1.5),
+               (1, 0, ((0, 4), (32, 49), (64, 58)), 0.625, 2.0),
+               (1, 1, ((0, 1), (32, 52), (64, 58)), 0.5, 0.5),
+               (0, 2, ((0, 2), (32, 34), (64, 55)), 0.5, 1.0))
+    cameras = []
+    for index, (tile, cfa, points, scale, offset) in enumerate(designs):
+        across = piecewise(points)
+        mapping = lambda x, y, across=across, scale=scale, offset=offset: (across(x), offset + scale * y)
+        cameras.append(camera(64, 16, cfa, tile, mesh_from(64, 16, mapping), index))
+    return cameras, 1
+
+
+EXTRA_CASES = {
+    "tiles": extra_tiles,
+    "edges": extra_edges,
+}
+
+EXTRA_TIMED = ("edges",)
+
+
 def expect_properties(name, results):
     """What each case is for. A case that loses its property is a generator bug."""
     border = [r.status & tiling.STATUS_BORDER_PASS for r in results]
@@ -328,6 +376,29 @@ def expect_properties(name, results):
         if r.clamped_in_border and not r.status & tiling.STATUS_CLAMPED:
             problems.append("a clamp occurs only inside a border pass")
     return problems
+
+
+def extra_properties(name, cameras, results):
+    problems = []
+    for index, (cam, result) in enumerate(zip(cameras, results)):
+        if result.status or any(p.border or p.split for p in result.passes):
+            problems.append(f"camera {index} must run whole passes without clamp")
+        if name == "tiles" and not fine_step_rows(cam):
+            problems.append(f"camera {index} needs a tile row 1/16 pixel above row 4m + 1 with a step of 1")
+        if name == "edges" and cam.height != 16:
+            problems.append(f"camera {index} must run one tile row")
+    return problems
+
+
+def fine_step_rows(cam):
+    """Tile rows whose upper nodes all lie at 64m + 15 in Q12.4, with every lower node 1/16 pixel below."""
+    found = []
+    for j in range(cam.height // 16):
+        upper = [y for _, y in cam.mesh[j]]
+        lower = [y for _, y in cam.mesh[j + 1]]
+        if len(set(upper)) == 1 and upper[0] % 64 == 15 and all(b - a == 1 for a, b in zip(upper, lower)):
+            found.append(j)
+    return found
 
 
 def clamped_columns(cam):
@@ -503,6 +574,18 @@ def write_all(root, with_prediction=True):
         splits = [sum(p.split for p in r.passes) for r in results]
         statuses = [f"{r.status:#06x}" for r in results]
         print(f"{name:9} passes {passes} split {splits} border {borders} status {statuses}")
+
+    for name, build in EXTRA_CASES.items():
+        cameras, frames = build()
+        directory = os.path.join(root, EXTRA_ROOT, name)
+        results = write_case(directory, f"{EXTRA_ROOT}/{name}", cameras, frames)
+        if name in EXTRA_TIMED:
+            for index, cam in enumerate(cameras):
+                write_lines(os.path.join(directory, f"cam{index}.cycles"),
+                            [f"{t:08x}" for t in cycle.transfer_cycles(cam)])
+        problems += [f"{EXTRA_ROOT}/{name}: {text}" for text in extra_properties(name, cameras, results)]
+        passes = [len(r.passes) for r in results]
+        print(f"{EXTRA_ROOT + '/' + name:15} passes {passes}")
 
     if with_prediction:
         lines, _ = cycle.prediction(lens.crop_cameras())

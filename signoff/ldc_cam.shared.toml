@@ -80,3 +80,11 @@ reason = "the plan aligns every window to 8 pixels in x and to an even quad row 
 what = "unread_input"
 names = ["cam_id"]
 reason = "the camera number is part of the partition's fixed port list for the top's tie-off; no function inside the partition depends on it"
+
+# The locked bench again, on the second case root (model/gen_cases.py). It
+# counts for coverage and mutants, though not at a release.
+[[extra_bench]]
+top = "ldc_top_tb"
+files = ["rtl/ldc_cfg_dec.v", "rtl/ldc_cfg_if.v", "rtl/ldc_fetch.v", "rtl/ldc_fill.v", "rtl/ldc_out_slice.v", "rtl/ldc_ready_mux.v", "rtl/ldc_retbuf.v", "rtl/ldc_rst_sync.v", "rtl/sram_256x64.v", "rtl/sync_2ff.v", "rtl/ldc_top.v", "tb/ldc_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=edges +cases=tests/cases/extra", "+test=cfa_tiles +cases=tests/cases/extra"]
