@@ -8,8 +8,9 @@ later added the cases S1 to S4, a review of the source-error ECO of release
 1.2 the cases E1 to E4, a review of the spare-cell revision of release
 1.3 the cases SP1 to SP5, a review of the metal-only ECO of release 1.4
 the cases M1 to M3, a review of the power recovery of release 1.5 the
-cases P1 to P5, and a review of the 170 MHz speed grade of release 1.6 the
-cases G1 to G3. Each row gives the failing case as it was
+cases P1 to P5, a review of the 170 MHz speed grade of release 1.6 the
+cases G1 to G3, and a review of the correlation and stage margins of
+release 1.7 the cases C1 to C5. Each row gives the failing case as it was
 shown, the fix in the plan (the specification, Cacoxenite-LDC plan), and the
 test or run that covers it. Bench runs are named by their ``+test`` value.
 
@@ -394,5 +395,76 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
        latency of minus its aimed advance, dropped once the tree is built and
        the constraints are read again with propagated clocks. Each SRAM's aim
        is stated and its built advance reported on the extracted layout.
+       Release 1.6 did not build the drop: reading the constraints again
+       leaves a pin latency in force, so its tree stage repaired the read
+       paths 0.58 ns off. Release 1.7 takes the latency off explicitly.
      - The placement stage's report at 5.88 ns, the SRAM advance by SRAM in
-       the clock tree report, and the margin check at both periods.
+       the clock tree report, and the margin check at both periods. Since
+       release 1.7 the tree stage's log shows the latency taken off and, for
+       each SRAM, its clock arrival and the clock of its worst read path's
+       capture register, and the release 1.7 run's margin check covers the
+       drop.
+   * - C1
+     - CI's flow check timed both corners on the nominal extraction, about
+       12% less capacitance than the slow corner's, and passed release 1.6.
+       The flow's own timer read -0.015 ns at ``pix0_valid`` on the
+       extraction at maximum RC.
+     - high
+     - The flow check times the slow corner on the maximum RC extraction and
+       the fast corner on the minimum RC one, on the flow's cell Liberty;
+       negative slack fails unless the pending list names it. On release
+       1.6's top sign-off's timer reads +0.005 ns there: the layout tool's
+       timer takes the output reference register's early clock with
+       pessimism removal, 0.155 ns lower on ``pix0_valid``, and that reading
+       is held by the margin check (C2).
+     - CI's flow check at both RC corners, seen failing with the slow
+       extraction's capacitance at 1.30; the margin check of the release
+       run.
+   * - C2
+     - Where repair binds, a stage's estimate sits at its margin. The top's
+       placement estimate at 5.88 ns was +0.381 against 0.40 and its
+       extraction -0.015 ns, a gap of -0.396 inside 0.40 by 0.004 ns. A
+       margin set from WNS gaps of layouts built at that margin grows with
+       it.
+     - high
+     - The check stays on WNS. A stage whose estimate is at most 0.02 ns over
+       its margin counts as repair bound and then asks for an extracted WNS
+       between zero and twice the margin. A new margin comes only from the
+       per-endpoint differences of endpoints that no later repair touched,
+       on three layouts of the release at each level.
+     - The margin check at both levels and grades (release 1.6's top at 5.88
+       ns now fails it); the margin table and its derivation layouts
+       (``make classes``).
+   * - C3
+     - The thinnest flat port paths at 5.88 ns were the outputs
+       (``pix0_valid`` +0.005 ns) ahead of the ready inputs (+0.061 ns), and
+       a later slice clock takes from the outputs what it gives the ready
+       window. The window also left out 5% OCV and the flow's extra input
+       hold, each larger than the +0.05 ns aim.
+     - high
+     - Outputs and ready inputs are budgeted together per slice with OCV and
+       the flow's real hold targets. The outputs' extra hold repair stays
+       only where flat output hold lacks room over 0.10 ns, and the slices'
+       clock delay sits in cells beside them.
+     - Flat timing at 5.88 ns per port group, and the flow's own reading in
+       the margin check.
+   * - C4
+     - A fit judged on the next layout is stale once the top is built again,
+       and the top is built again from synthesis whenever the partition's
+       views change. Release 1.6's band alone took Metal4 C to 0.897.
+     - medium
+     - The partition is settled first and its views frozen, then the top's
+       changes are made, and the top's fit is taken last, on a layout with
+       everything else final. The release layout is built with it and
+       judged.
+     - The wire correlation check of the release run at both levels, and
+       the fit table's fitted-on and judged-on runs.
+   * - C5
+     - The partition's bench is the top-level bench around ``dut.u_cam0``,
+       so an extra bench without an instance key might serve only the top's
+       draw and leave the partition's survivors.
+     - medium
+     - The extra bench is tried on ``ldc_cam`` first, with ``signoff
+       validate`` and then a run of the bench and mutants checks. Where it
+       cannot reach the partition, the survivors stay listed.
+     - Sign-off's mutants check on ``ldc_cam`` with the extra bench.

@@ -713,12 +713,27 @@ arrival comes nearest its aim ahead of the mean arrival of the registers
 that capture its read data. Until the tree is built, the functional
 constraints give each SRAM clock pin a latency of minus its aim, so that
 placement and its repairs see the budgets that the tree will deliver and
-spend nothing on read paths that no placement can mend. ``make
-LEVEL-clock-tree`` reports each SRAM's advance on the extraction at the slow
-and the fast corner against its aim. The tree's taps come in steps, so an
-advance can land 0.1 ns either side of its aim. At the fast corner the same
-branch gives about a third of the advance, which leaves the read paths ample
-hold and raises it at the SRAM inputs.
+spend nothing on read paths that no placement can mend. The tree stage takes
+that latency off explicitly once clocks propagate, because reading the
+constraints again leaves a pin latency in force (release 1.6's tree stage
+saw the read paths 0.58 ns better than they were), and its log gives each
+SRAM's clock arrival and the capture clock of its worst read path.
+
+The tree's taps come in steps of 0.12 to 0.15 ns, so one tap alone lands up
+to 0.13 ns off the aim (bank 3 built 0.63 ns in release 1.6). Each tap is
+therefore tried with five buffer sizes, and a tap further than 150 um gets
+its buffer beside the tap's driver, so that the tree net carries no long
+wire. The routed tree then reaches the capture registers 0.04 to 0.12 ns
+later than the placement estimate that the taps were chosen on, so on the
+global routes each SRAM clock buffer takes the size, and where that is too
+coarse a buffer ahead of it, that brings its advance nearest the aim, and
+after routing the sizes are trimmed once more on the extraction at maximum
+RC. ``make LEVEL-clock-tree`` reports each SRAM's advance on the extraction
+at the slow and the fast corner against its aim. Four of the partition's
+five SRAMs land within 0.03 ns of the aim, and bank 0 0.05 ns short, where
+the step between a buffer ahead and none is 0.12 ns. At the fast corner the
+same branch gives about a third of the advance, which leaves the read paths
+ample hold and raises it at the SRAM inputs.
 
 The partition's timing view gives its earliest clock sink, now an SRAM, as
 its minimum clock tree path. The top balances each partition on its latest
@@ -747,11 +762,16 @@ delay that the fast corner needs costs almost three times as much at the
 slow one. Hold is met first, to the 0.10 ns port margin in flat timing. The
 outputs are repaired for hold against 0.03 ns more than the flow's margin,
 since flat timing reads the outputs' hold within 0.01 ns of the top's own
-once the partitions are balanced on their registers. The ready inputs are
-repaired against 0.05 ns more, since the slices' clock comes over the band's
-longest wires, whose delay shrinks less than the cells' at the fast corner,
-and the repair may take their setup down to 0.30 ns below zero at the global
-routes' estimate. That estimate is pessimistic on these paths, so after
+once the partitions are balanced on their registers; the AXI outputs,
+whose setup has over 1.6 ns of room, against 0.06 ns more, since flat timing
+read their hold at 0.077 ns with 0.03. The ready inputs are repaired against
+0.05 ns more, since the slices' clock comes over the band's longest wires,
+whose delay shrinks less than the cells' at the fast corner, and the repair
+may take their setup down to 0.20 ns below zero at the global routes'
+estimate (0.30 ns put the tree stage's WNS 0.34 ns under the extraction).
+Sign-off's timer and the layout tool's read an output port against its
+reference register differently, the latter 0.155 ns lower on
+``pix0_valid``, so the flow closes the outputs against the lower reading. That estimate is pessimistic on these paths, so after
 routing every pixel path with less than 0.10 ns of setup gives back the hold
 buffers next to its end that its hold can spare on the functional
 constraints, and the changed nets are routed again.
@@ -777,6 +797,44 @@ the 155 MHz ones times 6.45/5.88, rounded down. Upsizing for the grade is
 spent with care, and the partition's hold repair aims 0.04 ns above the
 margin, since flat timing read the SRAM input pins 0.02 ns below the
 partition's own timing.
+
+Stage margins and correlation
+-----------------------------
+
+Every per-layer wire estimate must stay within 8% (C) and 12% (R) of the
+extraction on nets over 100 um, and the extracted WNS within each stage's
+margin of the placement and tree stages' estimates, at both levels and both
+grades (the requirements). The margin check compares WNS. Where repair binds
+at a stage, its estimate sits at its margin, so there the check asks for an
+extracted WNS between zero and twice the margin, which at 5.88 ns means that
+the flow's own extracted reading must not be negative.
+
+A gap is found by endpoint, not by WNS: ``make classes`` times the worst 200
+endpoints of the finished layout again at the placement and tree stages,
+classes them (SRAM read, SRAM write, gated, port, partition pin, register to
+register) and marks those that a later repair changed. Only the untouched
+ones measure an estimate. The partition's causes in release 1.6 were bank
+3's short advance, the derates on the built tree that ideal clocks leave
+out, and the nominal wires of the flow against the slow corner's maximum
+RC. The SRAM advance is now built to its aim (SRAM clock advance, above),
+the partition's constraints add 0.20 ns for the built tree's skew to the
+setup uncertainty until the tree exists, its net delays take the RC
+corners' derate as the top's do, and its global and detailed route stages
+repair against 0.10 ns.
+
+A stage margin is the project's figure and the rest of the ISP inherits it,
+so it may be set again, but only from the untouched endpoints of at least
+three layouts of a release at each level, after the known causes are
+mended, and never from WNS gaps of layouts built at that margin. The margin
+table names the layouts.
+
+Both levels' wire R and C and the placement estimate are fitted to their
+own routes (``make LEVEL-rcfit``). Since the top is built again from
+synthesis whenever the partition's views change, the partition is settled
+and its views frozen first, and the top's fit is taken last, on a layout
+with everything else final, and judged on the layout built with it. A fit
+that is judged good but costs a closed figure is not adopted, and the table
+says which fit is in use.
 
 DFT
 ---

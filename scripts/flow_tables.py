@@ -170,17 +170,20 @@ def read_margin_log(path):
 
 
 def port_hold(level):
-    """Extra hold that the flow constraints ask at input and at output ports (negative -min delays)."""
+    """Extra hold that the flow constraints ask at input and at output ports (negative -min delays), by port group."""
     path = os.path.join(ROOT, "constraints", f"{level}.flow.sdc")
     if not os.path.isfile(path):
         return {}
     found = {}
-    for side, value in re.findall(r"^set_(input|output)_delay\b.*-min\s+-([\d.]+)", read(path), re.M):
-        found.setdefault(side, set()).add(float(value))
-    for side, values in found.items():
-        if len(values) > 1:
-            fail(f"{path} asks several {side} hold margins: {sorted(values)}")
-    return {side: values.pop() for side, values in found.items()}
+    for side, value, targets in re.findall(r"^set_(input|output)_delay\b.*-min\s+-([\d.]+)\s+(.*)$", read(path), re.M):
+        names = [re.sub(r"_(inputs|outputs|out|in)$", "", name) for name in re.findall(r"\$(\w+)", targets)]
+        if not names:
+            fail(f"{path}: cannot tell the ports of '{targets}'")
+        group = "_".join(names)
+        if (side, group) in found:
+            fail(f"{path} asks two {side} hold margins of the ports {group}")
+        found[(side, group)] = (float(value), " and ".join(name.replace("_", " ") for name in names))
+    return found
 
 
 def margin_section(levels, checks, run, reasons):
@@ -225,9 +228,10 @@ def margin_section(levels, checks, run, reasons):
         why = reason(level, "hold", own) if own is not None and own > kit else reason("kit", "hold", kit)
         body.append([level, "hold, clock tree to detailed route", f"{kit:.2f}",
                      f"{own:.2f}" if own is not None else "", f"{applied:.2f}", "not compared", why])
-        for side, extra in sorted(port_hold(level).items()):
-            body.append([level, f"hold at the core {side}s, flow constraints", "", f"{extra:.2f}",
-                         f"{applied + extra:.2f} in all", "not compared", reason(level, f"{side}_hold", extra)])
+        for (side, group), (extra, ports) in sorted(port_hold(level).items()):
+            body.append([level, f"hold at the {ports} {side}s, flow constraints", "", f"{extra:.2f}",
+                         f"{applied + extra:.2f} in all", "not compared",
+                         reason(level, f"{side}_hold_{group}", extra)])
     stale = {(section, key) for section, keys in reasons.items() for key in keys} - used
     if stale:
         fail(f"{REASONS} gives reasons for margins not in force: "
@@ -238,7 +242,10 @@ def margin_section(levels, checks, run, reasons):
         "hold margin. A block may ask for more than the kit's set-up, never less. The margin check "
         "times the placement and clock tree databases on their own estimates and the final layout on "
         "its OpenRCX extraction, in the functional mode at the slow corner, and passes when the "
-        "extracted WNS lies within the stage's margin of the estimate. The global and detailed route "
+        "extracted WNS lies within the stage's margin of the estimate. Where repair bound at a stage "
+        "(an estimate at most 0.02 ns over its margin) it asks for an extracted WNS between zero and "
+        "twice the margin instead. The margins were checked against the untouched endpoints of three "
+        "layouts a level (make classes), whose runs each reason names. The global and detailed route "
         "stages are not compared. Margins and slacks are in ns, and the reasons are kept in "
         "``scripts/flow_tables.toml``."), ""]
     lines += table(f"Margins, run {run}", ["level", "margin", "kit", "block", "applied",

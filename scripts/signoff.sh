@@ -76,6 +76,7 @@ for grade in 155 170; do
     step clock-tree-$grade make THREADS="$THREADS" GRADE=$grade clock-tree
 done
 step groups make THREADS="$THREADS" groups
+step classes make THREADS="$THREADS" classes
 step liberty-check make THREADS="$THREADS" liberty-check
 step bench-edges make THREADS="$THREADS" bench-edges
 step rc-correlation make THREADS="$THREADS" rc-correlation
