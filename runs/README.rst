@@ -462,3 +462,48 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `correlation, release 1.6's partition by endpoint class <correlation.rst>`_
+     - ldc_cam
+     - classes at 6_place and 7_cts
+     - +0.084 (5.88 ns, max RC)
+     -
+     -
+     -
+     -
+     -
+   * - `correlation, SRAM trims, skew allowance, RC corners (c1805cd) <correlation.rst>`_
+     - ldc_cam
+     - margin check, PASS
+     - +0.141 (5.88 ns, max RC)
+     - 0
+     - +0.140
+     -
+     - 0
+     - 902,049 um2
+   * - `correlation, partition fit of three routes (b31a729) <correlation.rst>`_
+     - ldc_cam
+     - margin check, PASS; sign-off --only timing at 5.88 ns
+     - +0.209
+     - 0
+     - +0.147
+     -
+     - 0
+     - 895,515 um2
+   * - `correlation, the top's ready hold floor at -0.20 ns (dcaa0a0) <correlation.rst>`_
+     - ldc_top
+     - margin check and flat timing at 5.88 ns, PASS
+     - +0.084 (flow), +0.079 (flat)
+     - 0
+     - +0.105 (flat)
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `correlation, the top's fit of three routes, not adopted <correlation.rst>`_
+     - ldc_top
+     - flat timing at 5.88 ns, FAIL
+     - -0.280 (flow), -0.225 (flat)
+     - -32.49
+     - +0.052 (flat)
+     -
+     - 0
+     - 2819.52 x 2328.48 um
