@@ -2,13 +2,35 @@
 
 set results {}
 
+# Open items: rows of the pending list under ldc_top_floorplan_ITEM, as the
+# flow check keeps its own
+array set pending {}
+if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
+  set file [open $::env(CHECK_PENDING)]
+  while {[gets $file line] >= 0} {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match ldc_top_floorplan_* $key]} {
+      set pending([string range $key 18 end]) 1
+    }
+  }
+  close $file
+}
+
 # CHECK_SKIP names items that another run of this check judges, with the
-# reason in CHECK_SKIP_REASON
+# reason in CHECK_SKIP_REASON. A failed item that is pending is printed OPEN
+# and not counted as failed.
 proc check {name ok detail} {
-  global results
+  global results pending
   if {[info exists ::env(CHECK_SKIP)] && $name in $::env(CHECK_SKIP)} {
     puts [format "%-5s %-22s %s; not judged here: %s" SKIP $name $detail $::env(CHECK_SKIP_REASON)]
     return
+  }
+  if {!$ok && [info exists pending($name)]} {
+    puts [format "%-5s %-22s %s (pending: ldc_top_floorplan_%s)" OPEN $name $detail $name]
+    return
+  }
+  if {$ok && [info exists pending($name)]} {
+    append detail " (the pending row ldc_top_floorplan_$name can go)"
   }
   lappend results $ok
   puts [format "%-5s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]

@@ -105,6 +105,7 @@ TECH := $(KIT_TECH)
 ldc_top-check-floorplan: $(TOP_PLACED_STAMP)
 	env TECH_SETUP=$(abspath $(TOP_TECH)) CHECK_BLOCK_DIR=$(abspath flow/ldc_top) \
 	  CHECK_DEF=$(abspath $(ldc_top_PLACED_DEF)) CHECK_LIMITS=$(abspath signoff/ldc_top.limits.toml) \
+	  CHECK_PENDING=$(abspath signoff/pending) \
 	  $(if $(TOP_OTHER_LAYOUT),CHECK_SKIP="utilization spare_utilization" CHECK_SKIP_REASON="placement figures that are judged on the start's placed DEF") \
 	  $(if $(ldc_top_USED_SPARES),CHECK_USED_SPARES=$(abspath $(ldc_top_USED_SPARES))) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/ldc_top/check_floorplan.tcl
