@@ -341,13 +341,24 @@ those outputs have over 1.6 ns of setup, so they now take 0.06 ns.
      - +0.005 / +0.106
      - +0.082 / +0.115
 
-The budget per slice (outputs and ready together with OCV), the outputs'
-extra hold repair only where flat output hold lacks room, and the slices'
-clock delay in cells beside them were tried in a separate tree of the top's
-clock and slice settings: the outputs held 0.115 to 0.138 ns of flat hold
-without the extra at the chip's reference, and 0.041 to 0.058 ns when the
-slices sat 0.05 ns early of it, and the layouts with the slices' clock
-delay in cells read -0.091 to -0.249 ns flat. None of it was kept.
+The per-slice budget was tried in a separate tree of the top's clock and
+slice settings, on the partition of 25e1589 at 4 threads, in about 20
+builds. Without the outputs' extra hold repair the pixel outputs read 0.115
+to 0.138 ns of flat hold on one build and 0.041 to 0.058 ns on the next,
+depending on where the slices sat against the flat reference, and hold
+repair on the global routes took three ready input buffers from buf_16 to
+buf_1 (ready paths -0.27 to -0.53 ns). Its last form gave each slice a
+clock branch of its own (a root buffer on the deepest tree net that the
+slices share, then per slice a chain of delay buffers, a driver and leaves
+in the slice's region), moved each slice to an offset from the partitions'
+mean register after routing, held the ready trees at their placement sizes
+and put a buffer at pixel outputs with little hold. It met the port aims
+(flat outputs +0.206 ns, ready +0.078 ns, port hold at least +0.105 ns,
+sign-off of ``ldc_top_170`` +0.156/+0.110 ns) but failed the margin check
+(tree gap +0.321/0.30 ns), and a change of 0.01 ns in the AXI outputs' extra
+hold left the slices 0.02 to 0.05 ns off their offsets and the ready ports
+at -0.033 ns flat. It was not kept; the release takes the hold floor of
+-0.20 ns and the AXI outputs' 0.06 ns above instead.
 
 CI
 --
@@ -368,6 +379,9 @@ What failed or was not checked
   and none is 0.12 ns, and the sizes move the advance by 0.02 to 0.06 ns.
 - The top's new wire fit is not in use (above).
 - The cause of release 1.6's 109 route violations was not shown.
-- The per-slice budget and the slices' clock delay in cells did not close
-  the ports in the trials, and the ready windows stay narrow: the layouts
-  built on the new top fit lost 0.2 to 0.3 ns there.
+- The per-slice budget and the slices' clock branches in cells met the
+  port aims once but failed the tree stage's margin, and a setting 0.01 ns
+  apart took the ready ports from +0.078 to -0.033 ns flat, so they were
+  not kept. The ready windows
+  stay narrow: the layouts built on the new top fit lost 0.2 to 0.3 ns
+  there.
