@@ -507,3 +507,39 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `release 1.7 <release-1.7.rst>`_
+     - ldc_cam
+     - sign-off and release, PASS
+     - +0.779
+     - 0
+     - +0.147
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.7 <release-1.7.rst>`_
+     - ldc_cam_170
+     - sign-off and release, PASS
+     - +0.209
+     - 0
+     - +0.147
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.7 <release-1.7.rst>`_
+     - ldc_top
+     - sign-off and release, PASS
+     - +0.716
+     - 0
+     - +0.134
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `release 1.7 <release-1.7.rst>`_
+     - ldc_top_170
+     - sign-off and release, PASS
+     - +0.146
+     - 0
+     - +0.134
+     -
+     - 0
+     - 2819.52 x 2328.48 um

@@ -165,6 +165,10 @@ Causes and fixes
   ns short there. Its net delays now take the corners' derate, as the top's
   do, and the route stages repair against 0.10 ns.
 
+The release run of 4cfe428 rebuilt the partition of b31a729 and the top of
+dcaa0a0 (the same DEF, sha256), and its margin and correlation checks gave
+the figures above at both grades (release 1.7 record).
+
 The top's stage gaps moved with its own changes: hold repair on the ready
 paths may take their setup down to 0.20 ns below zero at the global routes'
 estimate, not 0.30, since at 0.30 the tree stage's WNS sat on those paths
