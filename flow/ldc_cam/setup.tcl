@@ -32,7 +32,7 @@ set block(pin_group_gap) 9.6
 set block(opening_pin_offset) 52
 set block(pin_groups) {
   {west {cam_id* creg_valid creg_mesh creg_addr* creg_data* mesh_free*}}
-  {west {stat_busy stat_done stat_err*}}
+  {west {stat_busy stat_done stat_err* stat_row_w16*}}
   {west {test_mode scan_en scan_in*}}
   {opening {core_rst_n core_clk}}
   {opening {fill_valid fill_last fill_data* fill_credit}}
