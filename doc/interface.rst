@@ -162,12 +162,16 @@ Mesh row (type 3)
    width W at the time the header is decoded.
 
 A packet of unknown type, or with a length that breaks the rule of its type,
-is a bad packet. Its ``length`` payload words are read and discarded, and
-``GSTATUS.BAD_PACKET`` is set. A write to an address that holds no register is
-ignored, and a read of one returns 0. The packet port never stalls on a mesh
-row. The decoder takes one packet word a cycle of ``core_clk`` at most and
-``cfgi_ready`` is low only while the crossing FIFO is full or while a reset is
-in effect (see Resets).
+is a bad packet. Its ``length`` payload words are read and discarded, no
+response is returned, and ``GSTATUS.BAD_PACKET`` is set. A write to an address
+that holds no register is ignored, and a read of one returns 0. The packet
+port never stalls on a mesh row. The decoder takes one packet word a cycle of
+``core_clk`` at most and ``cfgi_ready`` is low only while the crossing FIFO is
+full or while a reset is in effect (see Resets).
+
+The decoder acts on a packet word on the fourth or fifth rising edge of
+``core_clk`` after the port takes it, and later only while earlier words wait
+or a read waits for room for its response.
 
 Mesh nodes
    A node word holds the source position of one mesh node as two's-complement
@@ -205,6 +209,8 @@ space that holds no register. Unlisted addresses hold no register. A write
 packet may start anywhere, and is bad only when its last address falls in
 another space than its first. The
 reset values below are taken at ``core_rst_n``.
+
+Bits outside a register's fields are ignored when written and read as 0.
 
 .. list-table:: Camera registers
    :header-rows: 1
@@ -281,7 +287,9 @@ reset values below are taken at ``core_rst_n``.
    * - 1
      - DONE
      - 0
-     - sticky, set when a frame's last pixel pair has left the partition
+     - sticky, set when a frame's last pixel pair has left the partition.
+       BUSY falls on the same event. Up to two pairs of the frame can then
+       still wait in the top's output slice.
    * - 2
      - SLOT0_FREE
      - 1
@@ -389,7 +397,8 @@ follows the STATUS bits and IRQ_EN as they stand after each edge, one
      - ``[0]`` enables an interrupt on any of GSTATUS bits 1 to 3
 
 ``cfgo_irq`` is high while any camera's interrupt or the global one is
-pending. It follows the registers about four ``cfg_clk`` cycles later.
+pending. It follows the registers one ``core_clk`` cycle later, plus three
+or four rising edges of ``cfg_clk``.
 
 When configuration takes effect
    A frame uses the SIZE, MODE and BORDER values that stand at the write of
@@ -443,9 +452,9 @@ AXI behaviour
    is not OKAY counts in AXI_ERRORS and sets ``GSTATUS.AXI_ERROR``. From
    release 1.2 its data is not used (Source errors, below); up to release 1.1
    it was. The slave may take any number of cycles between AR and R. The
-   return store bounds the reads in flight to 256 beat pairs, which covers an
-   AR-to-first-R latency of several hundred cycles at the full port rate. The
-   engine works at any latency.
+   return store bounds the reads in flight to 256 beat pairs, which keeps the
+   crops' lane rate at 600 permille up to an AR-to-first-R latency of 300
+   cycles. The engine works at any latency.
 
 Source errors
    From release 1.2, an error beat is an R beat whose ``axi_rresp`` is EXOKAY,
@@ -505,14 +514,17 @@ Reset of ``core_rst_n`` alone
    port accepted in those cycles are counted. Every packet not yet decoded is
    lost, and if the host was inside a packet, the rest of that packet is
    dropped by its header's length once the port opens again, so the next word
-   that the decoder sees is a header. A read whose response has not yet been
-   presented on ``cfgo_valid`` is lost. A response already presented stays
-   until it is taken.
+   that the decoder sees is a header. A read whose response has not been
+   presented on ``cfgo_valid`` by the time the configuration domain sees the
+   reset is lost. One presented in those cycles carries the value read before
+   the reset. A response already presented stays until it is taken.
 
 Reset of ``cfg_rst_n`` alone
    The configuration port drops ``cfgi_ready`` and ``cfgo_valid``, and any
    packet that the host was sending is abandoned. A mesh row cut this way
-   leaves its slot neither free nor valid, and the host must send that row
+   leaves its slot neither free nor valid, or free again (which sets
+   SLOT_EVENT) when the slot holds none of the row's nodes, from this send or
+   from an earlier send that was cut. Either way the host must send that row
    again, which the decoder then accepts into the same slot. The core sees the reset
    through a synchronizer, finishes nothing of a packet that it had begun,
    discards responses not yet handed to the configuration domain, and sets
@@ -523,7 +535,9 @@ Reset of ``cfg_rst_n`` alone
 
 Both resets together
    Everything returns to its reset state. The port opens when both domains
-   are out of reset.
+   are out of reset. CFG_RESET then reads 1 if ``cfg_rst_n`` rises more than
+   six ``core_clk`` cycles after ``core_rst_n``, and 0 if it rises less than
+   four cycles after it or earlier. In between it can read either.
 
 No port accepts a transfer while the logic behind it is in reset. The
 exception is the configuration port in the cycles in which the core reset is

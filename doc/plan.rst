@@ -353,7 +353,10 @@ Mesh buffer
    row t starts, its nodes are in registers and the slot of row t is freed
    (unless t + 1 is the last mesh row, in which case both slots are freed when
    the frame's last tile starts). The partition shows the free slots on
-   ``mesh_free[1:0]``.
+   ``mesh_free[1:0]``. ``mesh_free`` shows a slot full from the second clock
+   edge after the creg write of the row's first node, and free again from the
+   edge after the last tile of the tile row has copied its nodes, which comes
+   before that tile's window request.
 
 The partition pipeline
 ----------------------
@@ -474,7 +477,9 @@ Partition interface
       * - ``creg_valid``, ``creg_mesh``, ``creg_addr[7:0]``, ``creg_data[31:0]``
         - in
         - a camera register write (``creg_mesh`` = 0, addresses 0x00 to 0x06)
-          or a mesh node (``creg_mesh`` = 1, ``creg_addr = {slot, node[6:0]}``)
+          or a mesh node (``creg_mesh`` = 1, ``creg_addr = {slot, node[6:0]}``).
+          The partition acts on CTRL, SIZE, MODE and BORDER and ignores the
+          other addresses.
       * - ``mesh_free[1:0]``
         - out
         - the slots that are free
