@@ -158,8 +158,10 @@ Read (type 2)
 
 Mesh row (type 3)
    The payload is mesh row ``address`` of camera ``camera``, one node a word,
-   nodes left to right. The length must be ``W/16 + 1`` for the camera's frame
-   width W at the time the header is decoded.
+   nodes left to right. The length must be ``W/16 + 1``, where W is the width
+   of the frame that the row belongs to: that of the running frame while it
+   still needs rows, and otherwise WIDTH16 as it stands when the header is
+   decoded.
 
 A packet of unknown type, or with a length that breaks the rule of its type,
 is a bad packet. Its ``length`` payload words are read and discarded, no
@@ -170,8 +172,11 @@ port never stalls on a mesh row. The decoder takes one packet word a cycle of
 full or while a reset is in effect (see Resets).
 
 The decoder acts on a packet word on the fourth or fifth rising edge of
-``core_clk`` after the port takes it, and later only while earlier words wait
-or a read waits for room for its response.
+``core_clk`` after the port takes it, and later only while earlier words wait,
+a read waits for room for its response, or a mesh row's header waits for its
+camera's start. A mesh row's header is acted on five edges or more after the
+edge on which a ``CTRL.START`` write of its camera was acted on, so that the
+row is checked against the width of the frame that the write started.
 
 Mesh nodes
    A node word holds the source position of one mesh node as two's-complement

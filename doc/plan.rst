@@ -348,15 +348,22 @@ Tile width
 Mesh buffer
    The 256x32 holds two slots of 128 nodes, slot s at addresses ``128 s + i``.
    A slot is marked full when the decoder forwards the first node of a row,
-   and valid when the last node (``i = W/16``) is written. Tile row t waits
-   until the slots of rows t and t + 1 are valid. When the last tile of tile
-   row t starts, its nodes are in registers and the slot of row t is freed
-   (unless t + 1 is the last mesh row, in which case both slots are freed when
-   the frame's last tile starts). The partition shows the free slots on
-   ``mesh_free[1:0]``. ``mesh_free`` shows a slot full from the second clock
-   edge after the creg write of the row's first node, and free again from the
-   edge after the last tile of the tile row has copied its nodes, which comes
-   before that tile's window request.
+   and valid when the last node (``i = W/16``) is written. W is the frame's
+   width while the tile walk runs, and the live SIZE otherwise, so a SIZE
+   written for the next frame leaves the running frame's rows alone. Tile row
+   t waits until the slots of rows t and t + 1 are valid. When the last tile
+   of tile row t starts, its nodes are in registers and the slot of row t is
+   freed (unless t + 1 is the last mesh row, in which case both slots are
+   freed when the frame's last tile starts). The partition shows the free
+   slots on ``mesh_free[1:0]``. ``mesh_free`` shows a slot full from the
+   second clock edge after the creg write of the row's first node, and free
+   again from the edge after the last tile of the tile row has copied its
+   nodes, which comes before that tile's window request.
+
+   The frame still needs rows while the tile walk runs, until the walk is at
+   the last tile row with both slots valid. The partition then shows 0 on
+   ``stat_row_w16``. The decoder sees a START there four cycles after acting
+   on it, so it holds a mesh header of that camera for those cycles.
 
 The partition pipeline
 ----------------------
@@ -488,6 +495,11 @@ Partition interface
         - frame running; one-cycle pulse when the frame's last pair leaves;
           one-cycle events: 0 border pass, 1 start while busy, 2 clamped
           position, 3 bad configuration
+      * - ``stat_row_w16[6:0]``
+        - out
+        - the running frame's WIDTH16 while the frame still needs mesh rows,
+          else 0. The decoder checks a mesh row's length against it, and
+          against the camera's SIZE when it is 0.
       * - ``pix_valid``, ``pix_ready``, ``pix_data[23:0]``, ``pix_sof``, ``pix_eot``
         - out, in, out
         - pixel pairs, as at the top
@@ -1065,7 +1077,10 @@ rules are these:
 - Every gate is also open while its domain's reset is asserted. The reset's
   clear acts on an edge in simulation, and a synchronizer that starts low
   from a random power-up gives none, so a gated register's first clock edge
-  must come during the reset.
+  must come during the reset. The two gates of the crossing FIFOs' stores
+  are excepted (``OPEN_IN_RESET`` = 0): the stores have no reset, and the
+  other domain, which sees the reset only through its synchronizer, can
+  still read a word that an edge in the reset would rewrite.
 - Every gate's test enable is ``test_mode``, so all gates are open in scan
   shift and capture, and every gated flop is on a chain.
 - The enable is timed by slack, not by source. A gate is clocked earlier than

@@ -56,13 +56,13 @@ reason = "interrupt level of the core, seen on cfg_clk through two flops"
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_if.packet_store"]
-reason = "packet FIFO words, read on core_clk only behind the synchronized write pointer"
+reason = "packet FIFO words, written only on a transfer (the store's gate stays shut in the configuration reset) and read on core_clk only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_if.response_store"]
 to = ["u_cfg_if.cfgo_data"]
-reason = "response FIFO words, read on cfg_clk only behind the synchronized write pointer"
+reason = "response FIFO words, written only on a push (the store's gate stays shut in the core reset) and read on cfg_clk only behind the synchronized write pointer"
 
 # Resets: each is asserted asynchronously and released through two flops in
 # its own domain, and the other domain sees it through a plain synchronizer
