@@ -16,3 +16,25 @@ bench-edges:
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/edges.log | tail -n 1); \
 	if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then echo "PASS  bench-edges"; \
 	else echo "FAIL  bench-edges: exit $$status, $${verdict:-no verdict}, see $(BENCH_BUILD)/edges.log"; exit 1; fi
+
+# Configuration path: crossing stores in a reset, cut mesh rows, SIZE written
+# for the next frame
+CFG_BENCH_BUILD ?= $(BUILD)/bench-cfg
+CFG_BENCH_RUNS := store_cfg_reset store_core_reset cut_twice size_running
+
+.PHONY: bench-cfg
+bench-cfg:
+	@mkdir -p $(CFG_BENCH_BUILD)
+	@failed=""; \
+	for run in $(CFG_BENCH_RUNS); do \
+	  THREADS=$(THREADS) $(SIMULATE) $(abspath $(CFG_BENCH_BUILD))/work ldc_cfg_tb $(BENCH_SEED) -DFUNCTIONAL \
+	    $(BENCH_RTL) tb/sram_models.sv $(BENCH_CELLS) tb/ldc_cfg_tb.sv +test=$$run > $(CFG_BENCH_BUILD)/$$run.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^FAILED' $(CFG_BENCH_BUILD)/$$run.log | head -n 4; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(CFG_BENCH_BUILD)/$$run.log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+	    failed="$$failed $$run (exit $$status, $${verdict:-no verdict})"; \
+	  fi; \
+	done; \
+	if [ -z "$$failed" ]; then echo "PASS  bench-cfg"; \
+	else echo "FAIL  bench-cfg:$$failed, see $(CFG_BENCH_BUILD)"; exit 1; fi
