@@ -39,6 +39,7 @@ signoff_step() {
 step model-selfcheck python3 model/selfcheck.py
 step model-cases python3 model/gen_cases.py --check
 step bench-edges make THREADS="$THREADS" bench-edges
+step bench-cfg make THREADS="$THREADS" bench-cfg
 
 # Function checks on the sources
 step grade-designs python3 scripts/grade_designs.py --check
