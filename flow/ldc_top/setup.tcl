@@ -216,7 +216,16 @@ set block(hold_repair_allowance) 0.02
 set block(hold_setup_margin) -0.20
 # Hold buffers trimmed after routing from late paths into the output slices
 # and out of the pixel ports whose hold has room (route_trim.tcl), counted at
-# 0.04 ns a buffer at the fast corner
+# 0.04 ns a buffer at the fast corner. The trim reads hold at minimum RC, as
+# sign-off and flat timing do, so it keeps 0.01 ns over the flow's 0.10 ns
+# rather than the 0.02 ns that the repairs add for the SRAM pins.
 set block(trim_endpoints) {^(g_slice\[[0-3]\]\.u_slice\.|pix[0-3]_)}
 set block(trim_setup) 0.10
 set block(trim_cell_fast) 0.04
+set block(trim_hold_margin) 0.11
+# Ends short of that hold get sg13g2_buf_1 at their D pin, 0.12 ns a buffer
+# at the slow corner, where setup keeps 0.05 ns
+set block(trim_hold_cell) sg13g2_buf_1
+set block(trim_cell_slow) 0.12
+set block(trim_add_setup) 0.05
+set block(trim_rounds) 3
