@@ -791,7 +791,11 @@ reference register differently, the latter 0.155 ns lower on
 ``pix0_valid``, so the flow closes the outputs against the lower reading. That estimate is pessimistic on these paths, so after
 routing every pixel path with less than 0.10 ns of setup gives back the hold
 buffers next to its end that its hold can spare on the functional
-constraints, and the changed nets are routed again.
+constraints, and the changed nets are routed again. The trim reads the
+extraction as sign-off does, slow at maximum and fast at minimum RC, and
+keeps 0.11 ns of hold there. A ready path whose extracted hold falls below
+that gets a hold buffer at its register where its setup keeps 0.05 ns after
+it. The trim repeats on each new extraction until a round changes nothing.
 
 Gating at the grade
 ~~~~~~~~~~~~~~~~~~~
