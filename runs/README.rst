@@ -543,3 +543,39 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `configuration path faults, bench on release 1.7's RTL <cfg-faults.rst>`_
+     - both
+     - bench, FAIL (4 of 4 runs)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `configuration path faults, bench on the mended RTL (02f6472) <cfg-faults.rst>`_
+     - both
+     - bench, PASS (4 of 4 runs)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `release 1.8, top route trim on nominal RC <release-1.8.rst>`_
+     - ldc_top
+     - flow check and flat timing at 5.88 ns, FAIL
+     - -0.012 (flow check)
+     - -0.111
+     - +0.067 (flat)
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `release 1.8, top route trim at the RC corners, in rounds (482a28d) <release-1.8.rst>`_
+     - ldc_top
+     - flow check and flat timing at 5.88 ns, PASS
+     - +0.038 (flow check), +0.070 (flat)
+     - 0
+     - +0.101 (flat)
+     -
+     - 0
+     - 2819.52 x 2328.48 um
