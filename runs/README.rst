@@ -579,3 +579,39 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `release 1.8 <release-1.8.rst>`_
+     - ldc_cam
+     - sign-off and release, PASS
+     - +0.697
+     - 0
+     - +0.152
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.8 <release-1.8.rst>`_
+     - ldc_cam_170
+     - sign-off and release, PASS
+     - +0.127
+     - 0
+     - +0.152
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.8 <release-1.8.rst>`_
+     - ldc_top
+     - sign-off and release, PASS
+     - +0.672
+     - 0
+     - +0.131
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `release 1.8 <release-1.8.rst>`_
+     - ldc_top_170
+     - sign-off and release, PASS
+     - +0.102
+     - 0
+     - +0.131
+     -
+     - 0
+     - 2819.52 x 2328.48 um

@@ -109,3 +109,65 @@ layout met timing:
 The release keeps release 1.0's fit, and the wire correlation check fails on
 the top's Metal4 C. The fit trials were built in a worktree of their own and
 are not committed.
+
+The release run
+---------------
+
+A fresh clone of ``0f22f98`` with an empty build folder ran ``make signoff
+THREADS=8 RECORD=1 RELEASE=1``. Both levels' DEF equal the working build's
+(sha256). It took 159 minutes, and 39 of
+40 steps passed. The one that failed is the wire correlation check, on the
+top's Metal4 C (above).
+
+::
+
+   SIGNOFF PASS ldc_cam: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ldc_cam_170: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ldc_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS ldc_top_170: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   FAIL  rc-correlation ldc_top: 3788 nets (3523 signal), Metal4 layer_rc C -9.0%
+   PASS  flat func  slow setup WNS 0.070 ns TNS 0.000 ns, hold WNS 0.309 ns TNS 0.000 ns, boundary hold WNS 0.351 ns, 4 partitions, 0 unannotated drivers with loads (2085 in all)
+   PASS  flat func  fast setup WNS 0.877 ns TNS 0.000 ns, hold WNS 0.101 ns TNS 0.000 ns, boundary hold WNS 0.101 ns, 4 partitions, 0 unannotated drivers with loads (2085 in all)
+   PASS  flat-timing ldc_top at 5.88 ns: modes func shift, corners slow typ fast, logs in build/checks_170/flat
+   PASS  margin-check ldc_top: extracted WNS 0.039 ns, gap/margin 6_place -0.343/0.40, 7_cts +0.233/0.30 ns, repair bound at 6_place and 7_cts
+
+The release runs:
+
+::
+
+   SIGNOFF PASS ldc_cam: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ldc_cam_170: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ldc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS ldc_top_170: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7
+     - release 1.8
+   * - ldc_cam setup at 6.45 / 5.88 ns, hold
+     - +0.779 / +0.209, +0.147 ns
+     - +0.697 / +0.127, +0.152 ns
+   * - ldc_top setup at 6.45 / 5.88 ns, hold
+     - +0.716 / +0.146, +0.134 ns
+     - +0.672 / +0.102, +0.131 ns
+   * - power, partition / chip, 155 and 170 MHz
+     - 34.46 / 168.94, 37.77 / 185.12 mW
+     - 34.82 / 171.23, 38.16 / 187.64 mW
+   * - flat timing at 5.88 ns, setup / hold
+     - +0.079 / +0.105 ns
+     - +0.070 / +0.101 ns
+   * - top spare distance
+     - 257 um (open)
+     - 215 um
+   * - top Metal4 wire C, estimate / extraction
+     - 0.945
+     - 0.910 (open)
+   * - mutants, partition / top
+     - 28 and 18 / 26 and 19
+     - 27 and 18 / 27 and 19
+
+CI (``.ci/run`` with an empty HOME, on a fresh clone of ``0f22f98`` at 6
+threads, beside the release run) passed 23 of 23 steps in about 26 minutes,
+``bench-cfg`` included.
