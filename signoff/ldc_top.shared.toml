@@ -94,10 +94,10 @@ load_ff = 15
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 # Configuration path at the top's ports: crossing stores in a reset, cut mesh
-# rows sent again, SIZE written for the next frame. It counts for coverage
-# and mutants, though not at a release.
+# rows sent again, SIZE written for the next frame, mesh rows around a frame's
+# last row. It counts for coverage and mutants, though not at a release.
 [[extra_bench]]
 top = "ldc_cfg_tb"
 files = ["tb/ldc_cfg_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=store_cfg_reset", "+test=store_core_reset", "+test=cut_twice", "+test=size_running"]
+plusargs = ["+test=store_cfg_reset", "+test=store_core_reset", "+test=cut_twice", "+test=size_running", "+test=row_free_edge", "+test=next_row_behind"]

@@ -18,9 +18,9 @@ bench-edges:
 	else echo "FAIL  bench-edges: exit $$status, $${verdict:-no verdict}, see $(BENCH_BUILD)/edges.log"; exit 1; fi
 
 # Configuration path: crossing stores in a reset, cut mesh rows, SIZE written
-# for the next frame
+# for the next frame, mesh rows around a frame's last row
 CFG_BENCH_BUILD ?= $(BUILD)/bench-cfg
-CFG_BENCH_RUNS := store_cfg_reset store_core_reset cut_twice size_running
+CFG_BENCH_RUNS := store_cfg_reset store_core_reset cut_twice size_running row_free_edge next_row_behind
 
 .PHONY: bench-cfg
 bench-cfg:

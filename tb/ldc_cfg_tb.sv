@@ -26,6 +26,7 @@ module ldc_cfg_tb;
   localparam logic [31:0] DONE = 32'h0002;
   localparam logic [31:0] SLOT0_FREE = 32'h0004;
   localparam logic [31:0] SLOT1_FREE = 32'h0008;
+  localparam logic [31:0] SLOT_EVENT = 32'h0010;
   localparam logic [31:0] MESH_OVERFLOW = 32'h0100;
   localparam logic [31:0] BAD_CONFIG = 32'h1000;
   localparam logic [31:0] CORE_RESET = 32'h1;
@@ -39,6 +40,7 @@ module ldc_cfg_tb;
   real    core_period = 6.45;
   logic   core_clk = 1'b0;
   logic   cfg_clk = 1'b0;
+  real    cfg_stretch = 0.0;
   longint cycle = 0;
 
   initial begin
@@ -46,10 +48,17 @@ module ldc_cfg_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // The offset keeps cfg_clk edges off the core_clk grid
+  // The offset keeps cfg_clk edges off the core_clk grid. A cfg_stretch set
+  // by the host lengthens the next low phase once.
   initial begin
     #7.391;
-    forever #10 cfg_clk = ~cfg_clk;
+    forever begin
+      #10 cfg_clk = ~cfg_clk;
+      if (!cfg_clk && cfg_stretch > 0.0) begin
+        #(cfg_stretch);
+        cfg_stretch = 0.0;
+      end
+    end
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -740,6 +749,196 @@ module ldc_cfg_tb;
     expect_reg(0, GSTATUS, 32'h0, ALL, "GSTATUS at the end");
   endtask
 
+  // Mesh row length around a frame's last row. We move a row against the
+  // START, or against the row ahead of it, in steps of 2.5 ns with idle
+  // cfg_clk cycles and one stretched low phase of cfg_clk, because whole
+  // cfg_clk cycles move it about three core_clk cycles at a time and can skip
+  // a window of one cycle.
+  localparam int PHASES = 2;
+  localparam real STEP_NS = 2.5;
+
+  real core_rise = 0.0;
+
+  always @(posedge core_clk) core_rise = $realtime;
+
+  // Waits for a cfg_clk edge in phase bin `phase` of core_clk. The trials
+  // take turns between the bins, so that a run does not depend on where the
+  // earlier trials left the two clocks.
+  task automatic align_phase(input int phase);
+    real low, offset;
+    int waited;
+    low = core_period * phase / PHASES;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      offset = $realtime - core_rise;
+      waited = waited + 1;
+    end while ((offset < low || offset >= low + core_period / PHASES) && waited < 400);
+    if (waited >= 400) fail($sformatf("no cfg_clk edge %0.2f ns after core_clk in 400 cycles", low));
+    #1;
+  endtask
+
+  // The next word is taken `delay` ns (20 or more) after the last one, if the
+  // port is ready
+  task automatic pause(input real delay);
+    int cycles;
+    cycles = int'($floor(delay / 20.0));
+    cfg_stretch = delay - 20.0 * cycles;
+    repeat (cycles - 1) align();
+  endtask
+
+  // Outcomes of a mesh row
+  localparam int TAKEN = 0;
+  localparam int REFUSED = 1;
+  localparam int BAD = 2;
+
+  int  outcomes [3];
+  real last_refused;
+  real first_taken;
+
+  function automatic void clear_outcomes();
+    outcomes = '{0, 0, 0};
+    last_refused = -1.0;
+    first_taken = 1.0e9;
+  endfunction
+
+  // A row whose header was taken `delay` ns after the reference word
+  task automatic judge_row(input int cam, input real delay, input string what, output int outcome);
+    logic [31:0] global_status, status;
+    repeat (4) align();
+    read_reg(0, GSTATUS, global_status);
+    read_reg(cam, STATUS, status);
+    if ((global_status & BAD_PACKET) != 0) begin
+      fail($sformatf("%s: bad packet, GSTATUS %h, STATUS %h", what, global_status, status));
+      outcome = BAD;
+    end else if ((status & MESH_OVERFLOW) != 0) begin
+      note($sformatf("%s: refused", what));
+      if (delay > last_refused) last_refused = delay;
+      outcome = REFUSED;
+    end else begin
+      note($sformatf("%s: taken", what));
+      if (delay < first_taken) first_taken = delay;
+      outcome = TAKEN;
+    end
+    outcomes[outcome] = outcomes[outcome] + 1;
+    if (global_status !== 32'h0 && outcome != BAD) fail($sformatf("%s: GSTATUS %h", what, global_status));
+    if (global_status !== 32'h0) write_reg(0, GSTATUS, ALL);
+    if ((status & MESH_OVERFLOW) != 0) write_reg(cam, STATUS, MESH_OVERFLOW);
+  endtask
+
+  // Every trial of a run frees the slot at the same time after the reference
+  // word, so a row refused more than a core_clk cycle later than a row that
+  // was taken found its slot free
+  function automatic void outcome_summary(input string run);
+    note($sformatf("%s: %0d rows taken, %0d refused with MESH_OVERFLOW, %0d bad packets", run, outcomes[TAKEN],
+                   outcomes[REFUSED], outcomes[BAD]));
+    if (outcomes[REFUSED] == 0) fail($sformatf("%s: no row arrived while its slot was full", run));
+    if (last_refused > first_taken + core_period)
+      fail($sformatf("%s: a row %0.1f ns after the reference was refused, one %0.1f ns after it was taken", run,
+                     last_refused, first_taken));
+  endfunction
+
+  task automatic end_frame(input int cam, input string what);
+    finish_frame(cam, 20000.0, what);
+    expect_reg(cam, STATUS, DONE, ALL & ~(SLOT0_FREE | SLOT1_FREE | SLOT_EVENT),
+               $sformatf("%s: STATUS at the end", what));
+    write_reg(cam, STATUS, ALL);
+  endtask
+
+  // Row 2 of a running 32 x 32 frame behind the START and a SIZE write for
+  // a 16 x 16 frame, its header offered 60 to 197.5 ns after the START's
+  // data word
+  localparam int FREE_STEPS = 56;
+
+  task automatic test_row_free_edge();
+    int cam, phase, outcome;
+    real start_time, delay;
+    string what;
+    clear_outcomes();
+    for (int step = 0; step < FREE_STEPS; step++) begin
+      cam = step % CAMERAS;
+      phase = step % PHASES;
+      setup_camera(cam, 32'h0002_0002, 32'h0);
+      send_row(cam, 0, 3);
+      send_row(cam, 1, 3);
+
+      // START, SIZE and row 2
+      align_phase(phase);
+      start_frame(cam, 32'h0002_0002, 32'h0);
+      start_time = taken_time;
+      write_reg(cam, SIZE, 32'h0001_0001);
+      pause(20.0 + STEP_NS * step);
+      put(header(MESH, cam, 2, 3));
+      delay = taken_time - start_time;
+      for (int i = 0; i < 3; i++) put(node(i, 2));
+      what = $sformatf("row 2 %0.1f ns after the START, phase %0d, camera %0d", delay, phase, cam);
+      judge_row(cam, delay, what, outcome);
+
+      // Row 2 again if it was refused or lost
+      if (outcome != TAKEN) begin
+        wait_status(cam, BUSY | SLOT0_FREE, BUSY | SLOT0_FREE, 20000.0, $sformatf("%s: waits for row 2", what));
+        send_row(cam, 2, 3);
+        expect_reg(0, GSTATUS, 32'h0, ALL, $sformatf("%s: row 2 sent again", what));
+        write_reg(0, GSTATUS, ALL);
+      end
+
+      // The 16 x 16 frame behind it
+      wait_status(cam, SLOT0_FREE | SLOT1_FREE, SLOT0_FREE | SLOT1_FREE, 20000.0, $sformatf("%s: slots free", what));
+      send_row(cam, 0, 2);
+      send_row(cam, 1, 2);
+      end_frame(cam, $sformatf("%s: 32 x 32 frame", what));
+      start_frame(cam, 32'h0001_0001, 32'h0);
+      end_frame(cam, $sformatf("%s: 16 x 16 frame", what));
+      expect_reg(0, GSTATUS, 32'h0, ALL, $sformatf("%s: GSTATUS at the end", what));
+      write_reg(0, GSTATUS, ALL);
+    end
+    outcome_summary("row_free_edge");
+    if (outcomes[TAKEN] == 0) fail("row_free_edge: no row 2 arrived after slot 0 was freed");
+  endtask
+
+  // Row 0 of a 32 x 16 frame behind the last row of a running 16 x 32
+  // frame, its header offered 20 to 77.5 ns after that row's last node
+  localparam int BEHIND_STEPS = 24;
+
+  task automatic test_next_row_behind();
+    int cam, phase, outcome;
+    real last_time, delay;
+    string what;
+    clear_outcomes();
+    for (int step = 0; step < BEHIND_STEPS; step++) begin
+      cam = step % CAMERAS;
+      phase = step % PHASES;
+      setup_camera(cam, 32'h0002_0001, 32'h0);
+      send_row(cam, 0, 2);
+      send_row(cam, 1, 2);
+      start_frame(cam, 32'h0002_0001, 32'h0);
+      write_reg(cam, SIZE, 32'h0001_0002);
+      wait_status(cam, SLOT0_FREE, SLOT0_FREE, 20000.0, $sformatf("camera %0d: slot 0 free for row 2", cam));
+
+      // The last row, then the next frame's first
+      align_phase(phase);
+      send_row(cam, 2, 2);
+      last_time = taken_time;
+      pause(20.0 + STEP_NS * step);
+      put(header(MESH, cam, 0, 3));
+      delay = taken_time - last_time;
+      for (int i = 0; i < 3; i++) put(node(i, 0));
+      what = $sformatf("next row 0 %0.1f ns after row 2, phase %0d, camera %0d", delay, phase, cam);
+      judge_row(cam, delay, what, outcome);
+
+      // The 32 x 16 frame once the 16 x 32 one is done
+      end_frame(cam, $sformatf("%s: 16 x 32 frame", what));
+      if (outcome != TAKEN) send_row(cam, 0, 3);
+      send_row(cam, 1, 3);
+      expect_reg(0, GSTATUS, 32'h0, ALL, $sformatf("%s: rows of the 32 x 16 frame", what));
+      start_frame(cam, 32'h0001_0002, 32'h0);
+      end_frame(cam, $sformatf("%s: 32 x 16 frame", what));
+      expect_reg(0, GSTATUS, 32'h0, ALL, $sformatf("%s: GSTATUS at the end", what));
+      write_reg(0, GSTATUS, ALL);
+    end
+    outcome_summary("next_row_behind");
+  endtask
+
   // Main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -766,6 +965,14 @@ module ldc_cfg_tb;
       "size_running": begin
         deadline = 5.0e5;
         test_size_running();
+      end
+      "row_free_edge": begin
+        deadline = 1.0e6;
+        test_row_free_edge();
+      end
+      "next_row_behind": begin
+        deadline = 5.0e5;
+        test_next_row_behind();
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
