@@ -174,9 +174,11 @@ full or while a reset is in effect (see Resets).
 The decoder acts on a packet word on the fourth or fifth rising edge of
 ``core_clk`` after the port takes it, and later only while earlier words wait,
 a read waits for room for its response, or a mesh row's header waits for its
-camera's start. A mesh row's header is acted on five edges or more after the
-edge on which a ``CTRL.START`` write of its camera was acted on, so that the
-row is checked against the width of the frame that the write started.
+camera. A mesh row's header is acted on five edges or more after the edge on
+which a ``CTRL.START`` write of its camera was acted on, and five edges or
+more after the edge on which the last node of that camera's previous mesh row
+was acted on. The row is then checked against the width of the frame that it
+belongs to, as the partition shows it after the start or the row.
 
 Mesh nodes
    A node word holds the source position of one mesh node as two's-complement
