@@ -271,7 +271,7 @@ $(BUILD)/ldc_cam/stamps/cts: flow/lib/sram_clock.tcl
 $(eval $(call layout_stage,ldc_cam,grt,8_grt,cts,flow/lib/grt.tcl,))
 $(BUILD)/ldc_cam/stamps/grt: flow/lib/sram_clock.tcl
 $(eval $(call layout_stage,ldc_cam,route,9_route,grt,flow/lib/route.tcl,))
-$(BUILD)/ldc_cam/stamps/route: flow/lib/sram_clock.tcl
+$(BUILD)/ldc_cam/stamps/route: flow/lib/sram_clock.tcl flow/lib/route_size.tcl
 $(eval $(call layout_stage,ldc_cam,fill,10_fill,route,flow/lib/fill.tcl,))
 $(eval $(call block_extract,ldc_cam))
 $(eval $(call block_views,ldc_cam))

@@ -146,6 +146,9 @@ set block(pre_tree_skew) 0.20
 # stepper path that the later repairs had sized down to their margin.
 set block(setup_margin,grt) 0.10
 set block(setup_margin,route) 0.10
+# The routed repair reads the nominal extraction, so the route stage then
+# sizes cells on paths short of this figure at maximum RC (route_size.tcl)
+set block(route_size_margin) 0.10
 
 # Margins in ns, on top of the kit's where larger
 set block(hold_margin) 0.10

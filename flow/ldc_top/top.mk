@@ -90,7 +90,7 @@ $(BUILD)/ldc_top/stamps/cts: flow/lib/sram_clock.tcl
 $(eval $(call layout_stage,ldc_top,grt,8_grt,cts,flow/ldc_top/grt.tcl,antenna.tcl figures.tcl))
 $(BUILD)/ldc_top/stamps/grt: flow/lib/sram_clock.tcl
 $(eval $(call layout_stage,ldc_top,route,9_route,grt,flow/lib/route.tcl,route_trim.tcl))
-$(BUILD)/ldc_top/stamps/route: flow/lib/sram_clock.tcl
+$(BUILD)/ldc_top/stamps/route: flow/lib/sram_clock.tcl flow/lib/route_size.tcl
 $(eval $(call layout_stage,ldc_top,fill,10_fill,route,flow/lib/fill.tcl,))
 $(eval $(call block_gds,ldc_top,$(ldc_top_KIT_MACROS),$(CAM_VIEWS)/ldc_cam.lef,$(CAM_GDS)))
 $(eval $(call block_extract,ldc_top))

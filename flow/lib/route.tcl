@@ -17,6 +17,11 @@ if {[info exists block(sram_clock_aims)]} {
   flow::sram_clock_routed_trim $flow::build/9_route.spef $drc_report
 }
 
+# Setup at maximum RC, where the block asks for it
+if {[info exists block(route_size_margin)]} {
+  source [file dirname [info script]]/route_size.tcl
+}
+
 # Hold delay that the extracted routes show to be more than a late path
 # needs, where the block trims it
 if {[file exists $flow::block_dir/route_trim.tcl]} {
