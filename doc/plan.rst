@@ -361,9 +361,11 @@ Mesh buffer
    nodes, which comes before that tile's window request.
 
    The frame still needs rows while the tile walk runs, until the walk is at
-   the last tile row with both slots valid. The partition then shows 0 on
+   the last tile row with both slots valid and no taken tile still has to
+   copy its nodes to free a slot. The partition then shows 0 on
    ``stat_row_w16``. The decoder sees a START there four cycles after acting
-   on it, so it holds a mesh header of that camera for those cycles.
+   on it, and the last node of a row just as late, so it holds a mesh header
+   of that camera for four cycles after either.
 
 The partition pipeline
 ----------------------
@@ -768,34 +770,59 @@ stalling port is formed from registers and ``in_data`` alone, and
 (``ldc_ready_mux``), which synthesis cannot fold into the logic ahead of it.
 After the port's input buffer, the flow replaces the chains that synthesis
 put on the ready with one level of buffers, each over at most 8 selects, and
-leaves those nets untouched by repair, so that hold delay goes between the
-multiplexers and their registers. Each slice stands in a placement region of
-160 um beside its pin group, and buffers ahead of its clock leaves bring its
-registers to the band's mean arrival. The outputs leave a flop.
+leaves those cells and nets untouched by repair, so that hold delay goes
+between the multiplexers and their registers. The input buffer and the tree
+are ``sg13g2_buf_8``, since a hold repair once sized five of a tree's buffers
+down to ``sg13g2_buf_2``, which cost every select of their clusters in setup.
+The output pins are driven by ``sg13g2_buf_4`` cells that repair leaves
+alone with their pin nets, since hold repair had put ``sg13g2_buf_1`` cells
+and delay cells on those nets, driving the pin's load at up to 0.5 ns at the
+slow corner for 0.15 ns at the fast one. Each slice stands in a placement
+region of 160 um beside its pin group, and buffers ahead of its clock leaves
+bring its registers to the band's mean arrival. The outputs leave a flop.
 
 Both directions are bound by hold as much as by setup: a port path pays the
 on-chip variation of about 2.4 ns of tree at the slow corner, and any hold
 delay that the fast corner needs costs almost three times as much at the
 slow one. Hold is met first, to the 0.10 ns port margin in flat timing. The
 outputs are repaired for hold against 0.03 ns more than the flow's margin,
-since flat timing reads the outputs' hold within 0.01 ns of the top's own
-once the partitions are balanced on their registers; the AXI outputs,
-whose setup has over 1.6 ns of room, against 0.06 ns more, since flat timing
-read their hold at 0.077 ns with 0.03. The ready inputs are repaired against
-0.05 ns more, since the slices' clock comes over the band's longest wires,
-whose delay shrinks less than the cells' at the fast corner, and the repair
-may take their setup down to 0.20 ns below zero at the global routes'
-estimate (0.30 ns put the tree stage's WNS 0.34 ns under the extraction).
-Sign-off's timer and the layout tool's read an output port against its
-reference register differently, the latter 0.155 ns lower on
-``pix0_valid``, so the flow closes the outputs against the lower reading. That estimate is pessimistic on these paths, so after
-routing every pixel path with less than 0.10 ns of setup gives back the hold
-buffers next to its end that its hold can spare on the functional
-constraints, and the changed nets are routed again. The trim reads the
-extraction as sign-off does, slow at maximum and fast at minimum RC, and
-keeps 0.11 ns of hold there. A ready path whose extracted hold falls below
-that gets a hold buffer at its register where its setup keeps 0.05 ns after
-it. The trim repeats on each new extraction until a round changes nothing.
+and the AXI outputs, whose setup has over 1.6 ns of room, against 0.06 ns
+more. The ready inputs are repaired against 0.05 ns more, since the slices'
+clock comes over the band's longest wires, whose delay shrinks less than
+the cells' at the fast corner, and the repair may take their setup down to
+0.20 ns below zero at the global routes' estimate (0.30 ns put the tree
+stage's WNS 0.34 ns under the extraction). Sign-off's timer and the layout
+tool's read an output port against its reference register differently, the
+latter 0.155 ns lower on ``pix0_valid``, so the flow closes the outputs
+against the lower reading.
+
+That estimate is pessimistic on these paths, so after routing every path
+with less than 0.10 ns of setup gives back the hold buffers next to its end
+whose delay at the fast corner its hold can spare on the functional
+constraints, until its setup is met, and the changed nets are routed again.
+A delay cell that the hold cannot spare whole becomes a faster one where the
+hold keeps its margin with it in place, and a slice register that still
+misses setup becomes ``sg13g2_sdfrbpq_2``, whose setup time is 0.02 ns
+shorter. The trim reads the extraction as
+sign-off does, slow at maximum and fast at minimum RC, and keeps 0.11 ns of
+hold there. A ready path whose extracted hold falls short gets a hold buffer
+at its register where its setup keeps 0.03 ns after it. The trim repeats on
+each new extraction until a round changes nothing.
+
+Flat timing takes the port reference from the registers of the whole chip,
+85% of them inside the partitions, while the top's constraints take it from
+the top's own registers. The two references move apart with the partitions'
+clock against the band's: on one layout flat timing's stood 0.45 ns before
+the top's at the slow corner (0.15 ns of it the partitions, the rest the
+layout tool's early reading of the reference) and 0.04 ns at the fast one,
+and flat timing read a pixel output at -0.154 ns of setup where the top read
++0.200 ns. A later reference costs the ready inputs setup and the outputs
+hold, an earlier one the reverse. So the trim keeps 0.14 ns of hold on the
+slice registers and the outputs while their setup allows, gives it up down
+to the flow's 0.10 ns only where the setup that sign-off or flat timing
+judges is short, and takes hold delay from the outputs below 0.45 ns of setup. The
+partitions are clocked up to 0.10 ns before the band (Top level layout, Clock
+tree and antennas).
 
 Gating at the grade
 ~~~~~~~~~~~~~~~~~~~

@@ -98,7 +98,7 @@ proc top::report_latency {stage} {
     foreach inst [lsort [lmap cell [get_cells -filter "ref_name == $block(partition_master)"] {get_full_name $cell}]] {
       set pin [get_pins $inst/$clock_pin]
       set arrival [get_property $pin $property]
-      set inside [top::tree_delay [flow::macro_view $block(partition_master) lib $corner] $clock_pin $kind \
+      set inside [top::register_latency [flow::macro_view $block(partition_master) lib $corner] $clock_pin $kind \
         [get_property $pin $slew_property]]
       append line [format "; %s %.3f + %.3f = %.3f" $inst $arrival $inside [expr {$arrival + $inside}]]
     }
@@ -107,9 +107,8 @@ proc top::report_latency {stage} {
 }
 
 # Late clock arrival at the slow corner: the band's registers against each
-# partition's registers (pin arrival plus the tree inside to its latest sink,
-# late as the constraints derate it). The view's earliest sink is an SRAM,
-# clocked ahead of the registers by its advance, so it says nothing of them.
+# partition's registers (pin arrival plus the mean latency of its
+# registers, which the view gives late as the constraints derate it)
 proc top::band_arrival {} {
   global tech
   set band {}
@@ -131,9 +130,22 @@ proc top::partition_arrival {inst} {
   set clock_pin core_clk
   set view [flow::macro_view $block(partition_master) lib slow]
   set pin [get_pins $inst/$clock_pin]
-  set slew [get_property $pin slew_max]
-  set inside [top::tree_delay $view $clock_pin max_clock_tree_path $slew]
-  expr {[get_property $pin arrival_max_rise] + $block(late_derate) * $inside}
+  expr {[get_property $pin arrival_max_rise] + [top::register_latency $view $clock_pin max_clock_tree_path \
+    [get_property $pin slew_max]]}
+}
+
+# Mean clock latency of a partition's registers behind its clock pin, as the
+# view's comment gives it at zero slew, plus what the pin's slew adds to the
+# view's clock tree path. The view's own tree paths reach the latest sink,
+# 0.17 ns after the registers' mean at the slow corner on one layout.
+proc top::register_latency {view clock_pin kind slew} {
+  set file [open $view]
+  set head [gets $file]
+  close $file
+  if {![regexp {register clock latency mean ([0-9.]+) ns} $head -> mean]} {
+    error "$view gives no register clock latency"
+  }
+  expr {$mean + [top::tree_delay $view $clock_pin $kind $slew] - [top::tree_delay $view $clock_pin $kind 0.0]}
 }
 
 # Buffers at the driver of each partition's clock net, which keep driving its
@@ -144,7 +156,7 @@ proc top::balance_partitions {} {
   set added 0
   foreach inst [lsort [lmap cell [get_cells -filter "ref_name == $block(partition_master)"] {get_full_name $cell}]] {
     for {set step 0} {$step < $block(partition_clock_buffers)} {incr step} {
-      set early [expr {[top::band_arrival] - [top::partition_arrival $inst]}]
+      set early [expr {[top::band_arrival] + $block(partition_clock_offset) - [top::partition_arrival $inst]}]
       if {$early < $block(partition_clock_step) / 2.0} {
         break
       }

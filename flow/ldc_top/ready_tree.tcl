@@ -1,4 +1,4 @@
-# Fanout trees of the pixel ready inputs
+# Fanout trees of the pixel ready inputs, and the pixel output drivers
 #
 # Each pixN_ready is the select of one multiplexer cell in front of every
 # register of its output slice (ldc_ready_mux), with 1.48 ns inside at the
@@ -6,8 +6,10 @@
 # and inverter pairs, which repair then grew and hold repair delayed on the
 # shared trunk. Here the chains go, the input buffer drives one level of
 # buffers, each over a cluster of at most block(ready_leaves) select pins,
-# and the tree's nets are left untouched by later repairs, so that any hold
-# delay goes between the multiplexers and their registers.
+# and the tree's cells and nets are left untouched by later repairs, so that
+# any hold delay goes between the multiplexers and their registers. Hold
+# repair on the routes otherwise sized tree buffers down to add delay, which
+# every select of the cluster then paid in setup.
 
 set db_block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -25,6 +27,8 @@ foreach port {0 1 2 3} {
     error "ready_tree: pix${port}_ready drives [llength $input_buffer] cells, not its input buffer alone"
   }
   set trunk [[[lindex $input_buffer 0] findITerm X] getNet]
+  [lindex $input_buffer 0] swapMaster $buffer_master
+  [lindex $input_buffer 0] setDoNotTouch 1
 
   # Select pins, and the buffers and inverters between them and the trunk
   set selects {}
@@ -99,11 +103,42 @@ foreach port {0 1 2 3} {
     set size [expr {$last - $first + 1}]
     $buffer setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     lappend nets ${name}_net
   }
   # By the net objects, since a name can also fit an instance
   foreach name $nets {
     [$db_block findNet $name] setDoNotTouch 1
   }
-  puts "FLOW ready_tree pix${port}_ready $count selects on $groups buffers, [llength $chain] cells of synthesis removed"
+  puts "FLOW ready_tree pix${port}_ready $count selects on $groups buffers, [llength $chain] cells of synthesis removed,\
+    input buffer [[[lindex $input_buffer 0] getMaster] getName]"
 }
+
+# Pixel output drivers
+# Hold repair put buf_1 cells and delay cells on the nets between the output
+# buffers and the pins, where each drives the pin's load at a slow corner
+# delay of up to 0.5 ns for 0.15 ns at the fast one. The output buffers are
+# block(output_buffer) and left untouched with their pin nets, so that hold
+# delay goes between the slice registers and the buffers.
+set output_master [[ord::get_db] findMaster $block(output_buffer)]
+set outputs 0
+foreach port [$db_block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || ![string match $block(trim_port_pattern) [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] != 1} {
+    error "ready_tree: [$port getName] is not driven by an output buffer alone"
+  }
+  $driver swapMaster $output_master
+  $driver setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr outputs
+}
+puts "FLOW ready_tree $outputs pixel output buffers $block(output_buffer)"

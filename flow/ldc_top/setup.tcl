@@ -36,10 +36,13 @@ set block(capture_depth) 30.24
 # between pin groups above and below
 set block(slice_depth) 160.0
 set block(slice_pin_margin) 4.8
-# Fanout tree of each pixel ready input: one level of buffers, at most this
-# many loads on each
+# Fanout tree of each pixel ready input: the input buffer and one level of
+# buffers, at most this many loads on each. Repairs do not size them, so
+# they start at the size that setup repair gave most of them in release 1.8.
 set block(ready_leaves) 8
-set block(ready_buffer) sg13g2_buf_4
+set block(ready_buffer) sg13g2_buf_8
+# Driver of each pixel output pin, which repairs do not size
+set block(output_buffer) sg13g2_buf_4
 
 # Pins
 # North edge: AXI, read data low half by the west SRAM and high half by the
@@ -180,12 +183,25 @@ set block(sram_clock_trim_leads) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 # The tree builder balances the band against each partition's tree inside
 # only roughly, and can leave the partitions' mean register a tenth of a ns
 # or more before the band's. Buffers at the driver of each partition's clock
-# net bring the two together (eco.tcl), late at the slow corner, where the
-# constraints derate by 5%.
+# net bring the two together (eco.tcl), late at the slow corner. The
+# partition's view gives its registers' mean latency late already; adding
+# 5% to the tree to its latest sink had read the partitions 0.18 ns later
+# than flat timing found them after routing.
 set block(partition_clock_buffer) sg13g2_buf_16
 set block(partition_clock_step) 0.10
 set block(partition_clock_buffers) 4
-set block(late_derate) 1.05
+# The partitions' registers are left up to this much before the band's at
+# the slow corner. Flat timing takes the pixel ports' reference from the
+# chip's mean register, so earlier partitions move it earlier: the ready
+# inputs, whose windows are the narrowest, gain that in setup and lose a
+# third of it in hold, and the outputs, with windows twice as wide, the
+# reverse. Balanced to the band's mean, flat timing read the ready inputs
+# 0.14 ns lower in setup than the top; 0.18 ns early, as the tree leaves
+# them, it read them 0.15 ns higher and 0.04 ns lower in hold. With the
+# offset at 0.15 ns the top took three partition clock buffers and its
+# first detailed route did not converge (86 to 160 violations for ten
+# passes).
+set block(partition_clock_offset) -0.10
 # The same for each output slice's clock leaves
 set block(slice_clock_buffer) sg13g2_buf_4
 set block(slice_clock_step) 0.10
@@ -214,18 +230,36 @@ set block(hold_repair_allowance) 0.02
 # ns margin; with no floor at all the ready paths took 0.6 ns of hold delay
 # and missed setup at 6.45 ns.
 set block(hold_setup_margin) -0.20
-# Hold buffers trimmed after routing from late paths into the output slices
-# and out of the pixel ports whose hold has room (route_trim.tcl), counted at
-# 0.04 ns a buffer at the fast corner. The trim reads hold at minimum RC, as
-# sign-off and flat timing do, so it keeps 0.01 ns over the flow's 0.10 ns
-# rather than the 0.02 ns that the repairs add for the SRAM pins.
-set block(trim_endpoints) {^(g_slice\[[0-3]\]\.u_slice\.|pix[0-3]_)}
+# Hold buffers trimmed after routing from late paths whose hold has room
+# (route_trim.tcl). The trim reads hold at minimum RC, as sign-off and flat
+# timing do, so it keeps 0.01 ns over the flow's 0.10 ns rather than the
+# 0.02 ns that the repairs add for the SRAM pins.
 set block(trim_setup) 0.10
-set block(trim_cell_fast) 0.04
 set block(trim_hold_margin) 0.11
-# Ends short of that hold get sg13g2_buf_1 at their D pin, 0.12 ns a buffer
-# at the slow corner, where setup keeps 0.05 ns
+# The pixel outputs and the slice registers are judged for flat timing too,
+# which read them 0.35 ns lower in setup and 0.04 ns lower in hold than the
+# top on one layout. They keep flat timing's 0.10 ns of hold and 0.04 ns
+# more while their setup allows, and go down to the flow's 0.10 ns where the
+# setup that sign-off (slice registers) or flat timing (outputs) judges is
+# short.
+set block(trim_port_pattern) pix*
+set block(trim_port_setup) 0.45
+set block(trim_ready_hold_margin) 0.14
+set block(trim_port_hold_margin) 0.14
+set block(trim_port_flat_setup) 0.35
+# Slice registers short of the kept hold get sg13g2_buf_1 at their D pin, 0.04
+# ns a buffer at the fast corner and 0.12 ns at the slow one, where setup
+# keeps 0.03 ns
+set block(trim_add_endpoints) {^g_slice\[[0-3]\]\.u_slice\.}
+set block(trim_cell_fast) 0.04
 set block(trim_hold_cell) sg13g2_buf_1
+# A hold cell that an end cannot lose whole is tried as each faster cell of
+# this list, the fastest first, a pixel output buffer that hold repair made
+# a delay cell as each of the second list, and a slice register that still
+# misses setup as the larger register
+set block(trim_delay_cells) {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set block(trim_port_cells) {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set block(trim_register_sizes) {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 set block(trim_cell_slow) 0.12
-set block(trim_add_setup) 0.05
+set block(trim_add_setup) 0.03
 set block(trim_rounds) 3

@@ -44,4 +44,31 @@ read_spef $::env(FLOW_SPEF)
 
 set model $views/$block(top).$corner.lib
 write_timing_model -library_name $block(top)_$corner -cell_name $block(top) $model.tmp
+
+# The model's clock tree paths reach the latest and the earliest sink, and
+# the earliest is an SRAM clocked ahead by its advance. A level above that
+# balances its registers against the block's needs their mean, so the model
+# carries it in a comment: late at the slow corner, early at the fast one,
+# from the clock pin at zero slew.
+set property [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend arrivals [get_property $pin $property]
+}
+if {![llength $arrivals]} {
+  error "timing_model: no register clock pin"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set in [open $model.tmp]
+set text [read $in]
+close $in
+set out [open $model.tmp w]
+puts $out [format "/* register clock latency mean %.4f ns over %d registers */" $mean [llength $arrivals]]
+puts -nonewline $out $text
+close $out
 file rename -force $model.tmp $model
+puts [format "FLOW views %s: register clock latency mean %.3f ns over %d registers" $corner $mean [llength $arrivals]]
