@@ -772,12 +772,11 @@ After the port's input buffer, the flow replaces the chains that synthesis
 put on the ready with one level of buffers, each over at most 8 selects, and
 leaves those cells and nets untouched by repair, so that hold delay goes
 between the multiplexers and their registers. The input buffer and the tree
-are ``sg13g2_buf_8``, since a hold repair once sized five of a tree's buffers
-down to ``sg13g2_buf_2``, which cost every select of their clusters in setup.
-The output pins are driven by ``sg13g2_buf_4`` cells that repair leaves
-alone with their pin nets, since hold repair had put ``sg13g2_buf_1`` cells
-and delay cells on those nets, driving the pin's load at up to 0.5 ns at the
-slow corner for 0.15 ns at the fast one. Each slice stands in a placement
+are ``sg13g2_buf_8``, since a tree buffer sized down for hold costs every
+select of its cluster. The output pins are driven by ``sg13g2_buf_4`` cells
+that repair leaves alone with their pin nets, since a hold cell on a pin net
+drives the pin's load, at three times its fast corner delay at the slow
+one. Each slice stands in a placement
 region of 160 um beside its pin group, and buffers ahead of its clock leaves
 bring its registers to the band's mean arrival. The outputs leave a flop.
 
@@ -811,18 +810,17 @@ each new extraction until a round changes nothing.
 
 Flat timing takes the port reference from the registers of the whole chip,
 85% of them inside the partitions, while the top's constraints take it from
-the top's own registers. The two references move apart with the partitions'
-clock against the band's: on one layout flat timing's stood 0.45 ns before
-the top's at the slow corner (0.15 ns of it the partitions, the rest the
-layout tool's early reading of the reference) and 0.04 ns at the fast one,
-and flat timing read a pixel output at -0.154 ns of setup where the top read
-+0.200 ns. A later reference costs the ready inputs setup and the outputs
-hold, an earlier one the reverse. So the trim keeps 0.14 ns of hold on the
-slice registers and the outputs while their setup allows, gives it up down
-to the flow's 0.10 ns only where the setup that sign-off or flat timing
-judges is short, and takes hold delay from the outputs below 0.45 ns of setup. The
-partitions are clocked up to 0.10 ns before the band (Top level layout, Clock
-tree and antennas).
+the top's own registers, so the two references move apart with the
+partitions' clock against the band's. A later flat reference costs the
+ready inputs setup and the outputs hold, an earlier one the reverse, and the
+layout tool's timer reads the reference early besides. The partitions are
+clocked up to 0.10 ns before the band (Top level layout, Clock tree and
+antennas), where flat timing reads the ready inputs lower in hold and the
+outputs lower in setup than the top. So the trim keeps 0.14 ns of hold on
+the slice registers and the outputs (flat timing's 0.10 ns and 0.04 ns
+more) while their setup allows, gives it up down to the flow's 0.10 ns only where the setup
+that sign-off or flat timing judges is short, and takes hold delay from the
+outputs below 0.45 ns of setup.
 
 Gating at the grade
 ~~~~~~~~~~~~~~~~~~~

@@ -615,3 +615,102 @@ gives the cause, the fix and the figures before and after.
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `mesh row faults, bench on release 1.8's RTL <mesh-rows.rst>`_
+     - both
+     - bench, FAIL (2 of 2 new runs)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `mesh row faults, bench on the mended RTL (fe8680d) <mesh-rows.rst>`_
+     - both
+     - bench, PASS (6 of 6 runs)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `release 1.9, partition on release 1.8's flow <release-1.9.rst>`_
+     - ldc_cam
+     - flow check and margin check at 5.88 ns, margin FAIL
+     - +0.014 (flow check)
+     - 0
+     - +0.141
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.9, partition sized at maximum RC (cade9c8) <release-1.9.rst>`_
+     - ldc_cam
+     - flow check and margin check at 5.88 ns, PASS
+     - +0.134 (flow check)
+     - 0
+     - +0.141
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.9, top on release 1.8's flow <release-1.9.rst>`_
+     - ldc_top
+     - flow check at 5.88 ns, FAIL
+     - -0.074 (flow check)
+     - -0.462
+     - +0.101
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `release 1.9, top with partitions balanced to the band <release-1.9.rst>`_
+     - ldc_top
+     - flow check and flat timing at 5.88 ns, FAIL
+     - -0.027 (flow check), -0.071 (flat)
+     - -0.203
+     - +0.022 (flat)
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `release 1.9, top with partitions up to 0.10 ns early (58f28bc) <release-1.9.rst>`_
+     - ldc_top
+     - flow check and flat timing at 5.88 ns, PASS; wire correlation FAIL (Metal1)
+     - +0.002 (flow check), +0.053 (flat)
+     - 0
+     - +0.097 (flow check), +0.117 (flat)
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `release 1.9 <release-1.9.rst>`_
+     - ldc_cam
+     - sign-off and release, PASS
+     - +0.767
+     - 0
+     - +0.157
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.9 <release-1.9.rst>`_
+     - ldc_cam_170
+     - sign-off and release, PASS
+     - +0.197
+     - 0
+     - +0.157
+     -
+     - 0
+     - 1379.52 x 986.58 um
+   * - `release 1.9 <release-1.9.rst>`_
+     - ldc_top
+     - sign-off and release, PASS; not signed off (wire correlation)
+     - +0.636
+     - 0
+     - +0.135
+     -
+     - 0
+     - 2819.52 x 2328.48 um
+   * - `release 1.9 <release-1.9.rst>`_
+     - ldc_top_170
+     - sign-off and release, PASS; not signed off (wire correlation)
+     - +0.066
+     - 0
+     - +0.135
+     -
+     - 0
+     - 2819.52 x 2328.48 um
