@@ -698,7 +698,7 @@ gives the cause, the fix and the figures before and after.
      - 1379.52 x 986.58 um
    * - `release 1.9 <release-1.9.rst>`_
      - ldc_top
-     - sign-off and release, PASS; not signed off (wire correlation)
+     - sign-off and release, PASS; not signed off (wire correlation, placement margin)
      - +0.636
      - 0
      - +0.135
@@ -707,10 +707,19 @@ gives the cause, the fix and the figures before and after.
      - 2819.52 x 2328.48 um
    * - `release 1.9 <release-1.9.rst>`_
      - ldc_top_170
-     - sign-off and release, PASS; not signed off (wire correlation)
+     - sign-off and release, PASS; not signed off (wire correlation, placement margin)
      - +0.066
      - 0
      - +0.135
      -
      - 0
      - 2819.52 x 2328.48 um
+   * - `top, placement margin at 6.45 ns traced <placement-margin.rst>`_
+     - ldc_top
+     - fill (release 1.9's layout, timed again)
+     - +0.572 at 6.45 ns, +0.002 at 5.88 ns
+     - 0
+     - +0.097 (flow check)
+     -
+     -
+     -
